@@ -1,0 +1,37 @@
+include = "signoff/defect_screen.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/defect_screen/synth.v"
+odb = "build/defect_screen/final.odb"
+gds = "build/defect_screen/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched by placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_aresetn"]
+reason = "both resets are asynchronous at their pins and pass a two-flop synchronizer in their own domain"
