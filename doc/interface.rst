@@ -338,7 +338,7 @@ Sweep step scan
 
 An accepted step end starts a scan of all four planes. A plane's scan starts
 once 8 cycles have passed since the step end and the queue holds no update
-for that plane whose step is the plane's open step. It reads layers 0 to 255,
+for that plane whose step is the plane's open step or the ending step. It reads layers 0 to 255,
 one per cycle, from the count and flag macros of its plane, and clears each
 layer's ``fresh`` bit as it reads it. A layer that is not ``fresh`` reads as
 zero counts and flags. With four lanes the planes are scanned side by side.
@@ -346,14 +346,16 @@ With two lanes, lane 0 scans plane 0 and then plane 1, and lane 1 scans plane
 2 and then plane 3.
 
 During a scan, an update to a layer behind the scan pointer (already read) is
-written at once and the scan pauses for that cycle. An update to the layer
+written at once and the scan pauses for its port cycles: one for a word that
+is not fresh (written without a read), two for a fresh word (read, then
+written three cycles later). An update to the layer
 under the pointer or ahead of it waits at the head of the queue until the
 pointer has passed it. Window reads of a plane wait until its scan has ended.
 The macro port of a plane is therefore shared in this order: the update
 behind the pointer, the scan, other updates, and last the window reads.
 
 The scan time of a plane is 256 cycles, plus 8 after the step end, the
-pipeline, and one for each update written during the scan. It does not
+pipeline, and the port cycles of the updates written during the scan. It does not
 depend on the record link.
 
 Classification
@@ -471,8 +473,8 @@ Case                                     Outcome
 Scan, update and window read on one      Update behind the pointer first, then
 plane's macros in one cycle              the scan, then other updates, then
                                          the window read
-Update behind the scan pointer           Written at once, the scan pauses one
-                                         cycle
+Update behind the scan pointer           Written at once, the scan pauses for
+                                         its one or two port cycles
 Update at or ahead of the scan pointer   Waits until the pointer has passed
 Update of a new step before the old      Waits until the plane's next scan has
 step's scan                              passed its layer
