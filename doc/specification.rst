@@ -1,0 +1,697 @@
+Specification of the defect screening engine
+============================================
+
+The engine ``defect_screen`` screens one eight-channel site group of the NAND
+tester for word-line and pillar defects. The compare unit sends it the fail
+bitmap of every page as a stream of 256-bit beats, one in every cycle. The
+engine counts the fail bits of every beat, sector and page, returns each
+page's count to the test sequencer within seven cycles, and logs the counts
+per word-line layer and string in four planes. After every program or erase
+sweep step it scans the logs for layer and pillar defects and sends defect
+records to the sequencer. At the last step of a block it maps the block onto
+a spare block that is common to its multi-plane partners.
+
+The engine is one flat hard block on ASAP7 at 1.0 GHz, with about 50,000
+cells and nine SRAM macros. Its ports and registers are specified in
+*Interface of the defect screening engine*, which states every rule that a
+testbench checks. This page explains how the block is built to meet them and
+derives its sizes and margins. Placement in the chip is covered in
+*Integration notes for the defect screening engine*.
+
+Units
+-----
+
+Data enters on the west edge and leaves on the east edge, and the units
+follow it in that order. The fail stream never stalls, so every unit that
+sees it takes one beat in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 48 14
+
+   * - Unit
+     - Modules
+     - Function
+     - Planned cells
+   * - Ingest
+     - ``fail_ingest``, ``popcount_tree``
+     - Input register at the west pins, 256-input counter tree, sector and
+       page sums, sector flags, page count pipeline to the east pins
+     - 6,000
+   * - Log
+     - ``log_slice`` (one per plane), ``update_queue``
+     - Read-modify-write of each plane's counts and flags, layer state,
+       readout of the macros
+     - 8,000
+   * - Step control
+     - ``sweep_control``
+     - Step ends, copies of the classifier settings, scan starts, block
+       requests to the solver
+     - not estimated separately
+   * - Classifier
+     - ``classifier_lane`` (``LANES`` of them)
+     - Scan of one layer per cycle, classification, pillar run counters,
+       record queue, step summary
+     - 7,000 each
+   * - Solver
+     - ``spare_solver``, ``regfile_128x64``
+     - Request queue, free-spare bitmaps, allocation of one spare per cycle,
+       remap table
+     - 3,000
+   * - Record link
+     - ``record_link``
+     - Round-robin over the lanes and the solver, 16-entry queue, output
+       register at the east pins
+     - 2,500
+   * - Registers
+     - ``axi_registers``, ``core_access``
+     - AXI4-Lite slave and configuration (AXI domain), window access and
+       status counters (core domain)
+     - 2,500
+   * - Wrappers
+     - ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``reset_sync``
+     - Macros, clock gates with test enable, reset synchronizers
+     - a few dozen
+
+With ``LANES`` = 4 the plan comes to about 50,000 cells. Hold repair at the
+macro inputs adds about 2,500 buffers (see Clocking).
+
+Ingest and the page count
+-------------------------
+
+The input register stands next to the ``fail_`` pins and takes every beat
+with its tag. The counter tree reduces the 256 fail bits of a beat to a 9-bit
+count in two registered stages. The first stage is built from 4:2
+compressors and 7:3 counters, as described for partial products in *Design
+and Application of High Speed Dual-Field Multiplier* (section 3.5) and *High
+Quality Multiplier Design Based on Improved Circuits* (section 3.2). The
+second stage finishes the reduction and adds the last two rows in a 9-bit
+adder. The page accumulate stage adds the beat count to the sector and page
+sums and sets a sector's flag when the sector closes. It counts beats within
+the sector and sectors within the page, so no divider is needed.
+
+Count the cycle in which a page's last beat is on the ``fail_`` pins as
+cycle 0. The page count then moves through six registers:
+
+===== ==================== ===================================================
+Cycle Register             Holds
+===== ==================== ===================================================
+1     Input register       The last beat and the page's tag
+2     Tree stage 1         Compressor outputs of the beat
+3     Tree stage 2         The 9-bit count of the beat
+4     Page accumulate      The page count and the last sector's flag
+5     Transit register     The page count, on its way to the east edge
+6     Output register      ``page_count_*`` at the east pins
+===== ==================== ===================================================
+
+``page_count_valid`` is therefore high at the port in cycle 6, against a
+bound of cycle 7, and one cycle is spare. A third tree stage would take that
+cycle, so the tree is held to two stages and each stage must fit the 870 ps
+of a core stage (see Timing budget). The transit register carries the count
+across the core, so the output register at the east pins is fed by wire and
+buffers alone.
+
+The same pipeline issues the page's log update at the latest in cycle 6: the
+tag, the count saturated to 16 bits, and the 32 sector flags.
+
+The log and the update queue
+----------------------------
+
+Each plane has a ``log_slice`` with two single-port macros, addressed by
+layer:
+
+* the count macro (256x64), with a 16-bit count for each of the four strings,
+* the flag macro (256x128), with the 32 sector flags of each string.
+
+Beside them the slice keeps a ``valid`` and a ``fresh`` bit for every layer in
+clock-gated flops. ``valid`` records that the word has been written since the
+core reset, and ``fresh`` that it holds data of a step that has not been
+scanned yet. Keeping the two apart lets the scan consume a word while
+software can still read it back.
+
+Every finished page becomes one 68-bit update {step, plane, layer, string,
+count, flags} in the shared ``update_queue``, which holds 8 updates and is
+served in order. The slice of the head's plane takes it. A fresh word takes a
+read-modify-write of about four cycles (saturating add of the count, OR of
+the flags), and a word that is not fresh is written without a read. A slice
+works on one update at a time, so two updates to one word never overlap. The
+macro port of a plane is shared in the order given in *Interface of the
+defect screening engine* (section Sweep step scan), with window reads last.
+
+Update queue sizing
+~~~~~~~~~~~~~~~~~~~
+
+A page is 32 sectors of at least 4 beats, so it lasts at least 128 cycles.
+The single stream therefore ends at most one page every 128 cycles, for all
+planes together. Outside a scan the queue drains an update in about four
+cycles and never fills. It fills only while its head waits for a scan,
+because an update of the next step to a layer at or ahead of the scan
+pointer waits until the pointer has passed, and the updates behind it wait
+too.
+
+A plane's scan starts 8 cycles after the step end and reads 256 layers, so
+it holds the plane's port for about 8 + 256 = 264 cycles. With two lanes the
+second plane of a lane is scanned after the first, and the window grows to
+8 + 2 x 256 = 520 cycles. At most floor(*W* / 128) + 1 pages can end in a
+window of *W* cycles:
+
+===== =============== =================
+Lanes Window (cycles) Updates that wait
+===== =============== =================
+4     264             3
+2     520             5
+===== =============== =================
+
+The count is pessimistic, since the first page of the next step cannot end
+earlier than 128 cycles after the step's last beat. The queue has 8 entries,
+which leaves 3 spare with two lanes and also covers the pauses that updates
+written during the scan add to the window. The sizing holds as long as the
+sequencer ends a step before the first page of the next step ends. A page
+that still finds the queue full is lost and counted in ``UPDATE_OVERFLOWS``.
+
+Sweep step scan and classification
+----------------------------------
+
+``sweep_control`` registers the ``sweep_`` pins and accepts a step end when
+the previous step's scans and summaries are done. It holds two copies of the
+classifier settings. The step copy is loaded from the AXI registers with the
+first beat after each accepted step end, and the scan copy is loaded from the
+step copy when the step ends. Every step is therefore classified with the
+values that were in force when its first beat arrived, and a step that saw no
+beat takes the values at its end.
+
+A plane's scan starts 8 cycles after the step end, once no update of the
+ending step for that plane is left in the queue or being written. The lane
+asks for one layer per cycle from layer 0 to 255. The slice grants the read
+unless an update behind the pointer takes the port, clears the layer's
+``fresh`` bit on the grant, and returns the counts and flags three cycles
+later (macro read and output register). A layer that is not fresh returns
+zeros. With ``LANES`` = 4 every lane scans its own plane and the four scans
+run side by side. With ``LANES`` = 2 lane 0 scans plane 0 and then plane 1,
+and lane 1 scans plane 2 and then plane 3.
+
+The scan time of a plane is the 8 cycles of wait, 256 reads, 3 cycles of read
+latency, the lane's classification stages and the summary, plus the pauses
+for updates behind the pointer. That is about 270 cycles per step with four
+lanes and about 530 with two. It does not depend on ``rec_ready``.
+
+For each layer the lane compares every string's count with the layer
+threshold, counts the failing strings for the cross-string test, and advances
+128 pillar run counters (4 strings x 32 sectors) from the sector flags. The
+counters are 8 bits wide, saturate at 255 and are clock gated outside the
+lane's scans. The lane keeps one open run per string and one cross-string
+run, and reports a run once, when it ends, so a run of failing layers becomes
+one record. The rules and the record formats are in *Interface of the defect
+screening engine* (sections Classification and Record formats).
+
+All records found at one layer form one entry of the lane's 4-entry record
+queue. An entry holds up to 13 records: a Layer or Adjacent record for each
+string, one Cross record, and a Pillar end and a Pillar start record for each
+string, every pillar record with a 32-bit sector mask. The scan never waits
+for the record link. An entry that finds the queue full is dropped and its
+records are counted. At the end of each plane's scan the step summary is
+written into a slot of its own outside the queue, so it is never dropped, and
+it is sent after the plane's last record.
+
+A plane is flagged for remap when it produces a record of a kind selected by
+``REMAP_KINDS``, whether the record is sent or dropped. The flags are ORed
+over the steps of a block. After the scans of the step marked by
+``sweep_last``, ``sweep_control`` queues one request {block, flagged planes}
+for the solver.
+
+Spare solver
+------------
+
+The solver keeps a 128-bit free bitmap per plane in clock-gated flops and a
+4-entry request queue, fed by the scans and by ``REMAP_REQUEST``. It serves
+one request per cycle in a single stage:
+
+1. Widen the plane mask to all ``REMAP_PARTNERS`` planes if it shares one
+   with them.
+2. AND the free bitmaps of the masked planes.
+3. Find the lowest common free index (128-bit find-first).
+4. Clear that bit in the masked planes and write the remap table row of that
+   index through the write mask.
+
+The loop from the bitmaps through the find-first and back is estimated at
+450 to 500 ps at SS, well inside a core stage. Each request sees the bitmaps
+that the previous one updated, so two requests never share an index in one
+plane. The remap table is the two-port 128x64 register file, with a 16-bit
+block field per plane in each row. The solver writes it and AXI reads it. The
+solver stops while its Remap or No-spare record cannot enter the link.
+
+Record link
+-----------
+
+``record_link`` takes records round-robin from the lanes and the solver
+(``LANES`` + 1 sources) into a 16-entry queue. Only ``rec_valid`` and
+``rec_data`` are registered at the east pins. The raw ``rec_ready`` input
+drives the load enable of that output register, which loads when
+``rec_valid`` is low or ``rec_ready`` is high. A registered ready would lose
+or repeat a record whenever it changed in two consecutive cycles. The path
+has 550 ps after the 450 ps input delay to reach 65 flops, so it is kept to a
+buffer tree and one mux level.
+
+Registers and clock domains
+---------------------------
+
+============ ========= ========================================================
+Clock        Frequency Logic
+============ ========= ========================================================
+``clk``      1.0 GHz   Everything but the AXI slave
+``axi_aclk`` 500 MHz   ``axi_registers``: the AXI4-Lite slave and the
+                       configuration registers
+============ ========= ========================================================
+
+The two clocks come from one source and ``axi_aclk`` rises with every second
+``clk`` edge. Paths between them are timed as ordinary synchronous paths of
+1 ns, and no synchronizer stands between the domains. The AXI side reads the
+status counters, the free bitmaps and the core's reset state straight from
+core flops. The core uses the configuration through its own copies.
+``SECTOR_BEATS`` and ``SECTOR_THRESHOLD`` are sampled with each page's first
+beat, and the classifier settings through the step and scan copies above.
+
+Window reads and ``REMAP_REQUEST`` go to ``core_access`` over a four-phase
+channel. The AXI side raises ``acc_req`` only while ``acc_ack`` and
+``acc_busy`` are low, and holds it until ``acc_ack`` rises. The core returns
+the data with ``acc_ack`` and drops it after ``acc_req`` falls. An AXI reset
+withdraws ``acc_req``. The core then abandons the access and keeps
+``acc_busy`` high while any part of it is still in flight, and the AXI side
+accepts no new access until ``acc_busy`` is low. An answer from before an
+AXI reset can therefore never complete a newer access, however many AXI
+resets occur during one access.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and passes a two-flop synchronizer and
+a distribution register in its own domain, so it takes effect on the third
+clock edge after the pin changes. Every flop uses a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The synchronized reset is
+ORed into the enable of every clock gate, so the gated layer bits, run
+counters and free bitmaps see their reset too.
+
+The minimum length of each reset is the sum of what it must clear. For
+``rst_n`` the reset needs three ``clk`` cycles to pass the synchronizer and
+the distribution register, and one more for the clock gate latches to open so
+that every gated flop sees a reset edge. The AXI side reads the core's reset
+state on its own edges and must see it on two ``axi_aclk`` edges, which take
+four ``clk`` cycles. The minimum is 3 + 1 + 4 = 8 ``clk`` cycles. For
+``axi_aresetn`` the reset needs three ``axi_aclk`` cycles for its
+synchronizer and distribution register, and one more so that the core, which
+reads the AXI reset on ``clk``, sees it on two ``clk`` edges and drops any
+withdrawn access. The minimum is 3 + 1 = 4 ``axi_aclk`` cycles. Both come to
+8 ns.
+
+A reset of one domain alone leaves the other domain running. What it does to
+the other domain, and how the ports behave meanwhile, is specified in
+*Interface of the defect screening engine* (section Clocks and resets).
+
+Sizing
+------
+
+The number of classifier lanes moves the size most. ``LANES`` = 4 is
+planned, with one lane per plane. ``LANES`` = 2 saves about two lanes'
+cells (about 14,000, less what it costs a lane to serve two planes) and
+doubles the scan time per step to about 530 cycles. The update queue still
+holds the 5 updates that can then wait.
+
+The first synthesis of the full design with ``LANES`` = 4 decides. If its
+total is more than one lane (about 7,000 cells) over the 50,000-cell
+estimate, ``LANES`` = 2 is set before the outline is frozen. Otherwise four
+lanes stay. The measured figures then replace the planned ones in the
+floorplan below.
+
+**Measured size per unit.** This table is to be filled in from the first
+synthesis. No figure in it has been measured yet. When you fill it in, take
+the cells and area of each unit from the synthesis report, then redo the
+core size and the channel widths under Floorplan with the same steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 16 16
+
+   * - Unit
+     - Modules
+     - Planned cells
+     - Measured cells
+     - Measured area (um2)
+   * - Ingest
+     - ``fail_ingest``, ``popcount_tree``
+     - 6,000
+     - not measured yet
+     - not measured yet
+   * - Log
+     - ``log_slice`` x 4, ``update_queue``
+     - 8,000
+     - not measured yet
+     - not measured yet
+   * - Step control
+     - ``sweep_control``
+     - not estimated
+     - not measured yet
+     - not measured yet
+   * - Classifier
+     - ``classifier_lane`` x ``LANES``
+     - 28,000
+     - not measured yet
+     - not measured yet
+   * - Solver
+     - ``spare_solver``, ``regfile_128x64``
+     - 3,000
+     - not measured yet
+     - not measured yet
+   * - Record link
+     - ``record_link``
+     - 2,500
+     - not measured yet
+     - not measured yet
+   * - Registers
+     - ``axi_registers``, ``core_access``
+     - 2,500
+     - not measured yet
+     - not measured yet
+   * - Wrappers
+     - ``sram_*``, ``regfile_128x64``, ``clock_gate``, ``reset_sync``
+     - a few dozen
+     - not measured yet
+     - not measured yet
+   * - Hold buffers
+     - added by hold repair
+     - 2,500
+     - not measured yet
+     - not measured yet
+   * - Total
+     -
+     - 52,500
+     - not measured yet
+     - not measured yet
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The outline is a rectangle at 1.2:1 (width to height), sized to 52%
+utilization of standard cells and macros at the start of floorplanning,
+before padding and hold repair.
+
+=================================== ====== ==========
+Item                                Count  Area (um2)
+=================================== ====== ==========
+Standard cells at 0.126 um2 average 50,000 6,300
+Count macros, 16.72 x 42.0 um       4      2,809
+Flag macros, 16.72 x 84.0 um        4      5,618
+Remap register file, 8.36 x 33.6 um 1      281
+Total                                      15,008
+=================================== ====== ==========
+
+The core area is 15,000 / 0.52 = 28,850 um2. At 1.2:1 the height is
+sqrt(28,850 / 1.2) = 155 um and the width 1.2 x 155 = 186 um. The plan
+takes 185 x 155 um (28,675 um2, 52.3%). The floorplan script recomputes these
+figures from the synthesized area, and the outline is fixed at RTL freeze.
+
+Strips
+~~~~~~
+
+The block is arranged from west to east in the order of the data flow. A
+macro column is one plane's count macro, flush with the south edge, with its
+flag macro on top of it, 126 um in all. In a pair the two columns stand back
+to back, the west one in R0 and the east one in MY, so the pins of both face
+outward into the channels.
+
+================ ========== ================= ================================
+Strip            Width (um) x (um)            Contents
+================ ========== ================= ================================
+Ingest           18         0 to 18           Input registers at the ``fail_``
+                                              pins, counter tree, page
+                                              pipeline
+Plane 0 channel  19         18 to 37          Slice and lane of plane 0
+Macro pair 0/1   33.4       37 to 70.4        Plane 0 (R0, pins west),
+                                              plane 1 (MY, pins east)
+Shared channel   37         70.4 to 107.4     Slices and lanes of planes 1
+                                              and 2
+Macro pair 2/3   33.4       107.4 to 140.9    Plane 2 (R0, pins west),
+                                              plane 3 (MY, pins east)
+Plane 3 channel  19         140.9 to 159.9    Slice and lane of plane 3
+East column      25         159.9 to 184.9    Solver, record link, page count
+                                              output registers, remap
+                                              register file
+================ ========== ================= ================================
+
+A band along the north edge, 25 um deep, spans the plane channels and the
+macro pairs, from the ingest strip to the east column. It holds the AXI registers, the clock entry and any
+lane logic that overflows its channel. The columns are 126 um tall, so 29 um
+remain above them, and after the macro halo the band takes the top 25 um.
+The channel rows therefore run 130 um, from the south edge to the band. The
+remap register file stands in the east column, flush with the south edge,
+with its pins facing west toward the solver.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+A channel is sized from its own cells, padding and hold buffers included, at
+about 60% density, which leaves room for the wiring to the macro pins. For
+one plane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - Area (um2)
+   * - Slice and lane, 2,000 + 7,000 cells at 0.126 um2
+     - 1,134
+   * - Padding, about one cell in three (3,000) at 2 sites of 0.029 um2
+     - 88
+   * - Hold buffers, 212 macro inputs x 2.5 at 0.073 um2
+     - 39
+   * - Total
+     - 1,261
+   * - Rows at 60%
+     - 2,100
+
+Over the 130 um of row length this is 16.2 um of rows. A single-plane
+channel adds the 2 um halo of its macro column, 16.2 + 2 = 18.2 um, rounded
+up to 19 um. The shared channel holds two planes between two halos,
+2 x 16.2 + 4 = 36.3 um, rounded up to 37 um. The macro pairs are
+2 x 16.72 = 33.4 um. No channel is allowed below 14 um, so that its rows
+keep their tap and end cells.
+
+The edge strips run the full 155 um height. At 60% they would need less than
+they get:
+
+============= ========================================================= ======== =======
+Strip         Cells at 60%                                              Needed   Planned
+============= ========================================================= ======== =======
+Ingest        6,000 cells (756 um2), padding for half of them (88),     9.3 um   18 um
+              a hold buffer on each of the 281 inputs (21)
+East column   5,500 cells (693 um2), padding for a third (53), 360      10.7 um  25 um
+              hold buffers at the register file (26), and the register
+              file with its halo (369)
+============= ========================================================= ======== =======
+
+The ingest strip is mostly full adders and flops, hence the larger share of
+padded cells. Its figure also allows one hold buffer per input, because the
+``fail_`` inputs have a hold budget of 0 ps and their registers sit next to
+the pins.
+
+At 60% everything needs 9.3 + 18.2 + 33.4 + 36.3 + 33.4 + 18.2 + 10.7 =
+160 um, and the core is 185 um wide. The plane channels keep their derived
+widths, because extra width there would only move the lanes away from their
+macro pins. The spare width goes to the two edge strips, where it lengthens
+no path between a macro and its lane. The ingest strip runs at about 31%,
+which leaves room for the counter tree to grow with its padding and timing
+repair. The east column runs at about 22%. The sum
+18 + 19 + 33.4 + 37 + 33.4 + 19 + 25 = 184.8 um fills the core width.
+
+Halos and blockages
+~~~~~~~~~~~~~~~~~~~
+
+Every macro has a 2 um halo on each side. The two columns of a pair abut on
+their pinless sides, and a count macro abuts its flag macro, so no rows are
+left between them. Slivers that are too thin for a row, such as the strip
+between a column's halo and the north band, get soft placement blockages.
+The scripts find the macros by their masters and the ports by their names.
+
+The ``fail_`` port has 281 pins, which fit the 155 um west edge at a pitch of
+0.55 um. The pin edges of every port are listed in *Integration notes for
+the defect screening engine*.
+
+Clocking
+--------
+
+Both clocks must reach every register and macro clock pin with at most
+350 ps of insertion delay and at most 80 ps of skew, measured by the
+project's own script on the final layout. The port budgets count from the
+mean clock arrival at the registers, because the compare units and the
+sequencer are balanced to the same insertion.
+
+The ``clk`` trunk enters at the middle of the north edge, over the shared
+channel. It runs south on M7 and branches west and east on M6 to the ingest
+strip, the three plane channels and the east column. Every clock net above
+the last buffer level ahead of the flops is a trunk and stays on M6 and M7,
+and leaf nets use the signal layers. The farthest register, at the south-west
+corner, is about 92 + 155 = 250 um of wire from the clock pin. Insertion is
+estimated at 310 to 340 ps at SS, which meets the limit with little room, so
+the tree is built and checked at the slow corner. ``axi_aclk`` has a small
+tree of its own in the north band, balanced to ``clk`` because the two
+domains exchange data in every cycle.
+
+The macro clock pins hang on the register tree, as leaves of the buffers that
+clock the flops around them, and have no tree of their own. Clock gates are
+ICGs whose ``SE`` is driven by ``scan_en``. They stop the layer state bits,
+the pillar run counters and the free bitmaps while they are idle.
+
+Hold at the macros
+~~~~~~~~~~~~~~~~~~
+
+The macros need 50 ps of hold, 55 ps with the 10% derate on their
+typical-only model, and the hold uncertainty adds 10 ps. A flop's
+clock-to-output at FF is 28 to 36 ps, so a macro input driven from a flop
+next to it is about 30 ps short. The block has 992 macro inputs (74 on each
+count macro, 138 on each flag macro, 144 on the register file), and each
+needs two or three hold buffers at FF. That is about 2,500 buffers, which
+are counted in the channel widths above.
+
+An early macro tap is the alternative. Clocking the macros up to 40 ps ahead
+of their registers covers most of the shortfall. It costs 40 ps of setup on
+the paths into the macros, which are a flop and at most one mux, and moves
+the macro outputs 40 ps earlier, which their registers' hold absorbs because
+the macro clock-to-output is over 200 ps. The tap spends half of the 80 ps
+skew limit, so it is chosen only if the tree leaves that much. The choice is
+made from the figures of the placed design after clock tree synthesis.
+
+Power grid
+----------
+
+========== ========== ==========================================================
+Layer      Direction  Use
+========== ========== ==========================================================
+M1, M2     rows       Rails of the standard cell rows
+M5         vertical   Straps over the core, and over each macro to meet its M4
+                      rails
+M6         horizontal Straps
+M7         vertical   Straps at minimum width on free tracks, never on a
+                      reserved track
+M8         horizontal Straps
+M9         vertical   Straps, which are the block's ``VDD`` and ``VSS`` pins
+========== ========== ==========================================================
+
+The reserved M7 tracks are 0.256 um apart, so an M7 strap between two of them
+can only be of minimum width, and its vias avoid the reserved tracks as well.
+M8 and M9 carry most of the current across the block.
+
+Static IR drop must stay at or below 2% of the supply on each rail, which is
+14 mV at the typical 0.7 V at which it is analysed. The macros are the
+largest local loads. At 1.0 GHz each count macro is taken at 3 mW, each flag
+macro at 5 mW and the register file at 2.5 mW, 34.5 mW in all or about 49 mA
+at 0.7 V. One plane's column draws 8 mW (11 mA) through the M5 straps over
+it. These powers are estimates, because the macro views are abstract SRAM
+models, and every power and IR figure that rests on them is an estimate too.
+The power of the logic comes from the activity of the testbench's workload
+run. The block is one flat level, so the 2% is not shared out between levels
+inside it. The drop in the chip grid above the M9 pins is outside this
+budget.
+
+Scan test
+---------
+
+The block has full scan with 16 chains. A chain holds the flops of one clock
+domain only, and the chains are divided between the domains in proportion to
+their flops, at least one each. No chain ends on the first stage of a
+synchronizer. The scan flop is ``SDFHx1``, whose only output is ``QN``, so
+every stage of a chain inverts and the value seen at ``scan_out`` depends on
+the parity of the chain's length. The plain flops are swapped for scan flops
+after floorplanning, so that placement times the scan flops, and the chains
+are stitched during placement. In shift mode (``scan_en`` = 1) both clocks
+run at 100 MHz, every port has 4.0 ns of the 10 ns period outside the block,
+and the clock gates pass the clock through their ``SE`` input. The project's
+shift simulation flushes every chain.
+
+Timing budget
+-------------
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV and with the three
+macros derated by 10%, because they have a typical view only. Hold is also
+signed off at FF. A ``clk`` stage has 1000 ps, less 30 ps of setup
+uncertainty, about 50 ps of flop clock-to-output and setup, and 50 ps of
+clock skew, so 1000 - 30 - 50 - 50 = 870 ps are left for logic and wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Path
+     - Budget (ps)
+     - Logic and wire
+   * - ``clk`` to ``clk``
+     - 1000 - 30 - 50 - 50
+     - 870 ps
+   * - Macro output to its register
+     - 1000 - 30 - 50 - 240 (218 derated) - 25 (setup)
+     - 655 ps
+   * - Register to macro input
+     - 1000 - 30 - 50 - 25 (clock to output) - 55 (setup derated)
+     - 840 ps
+   * - Between ``clk`` and ``axi_aclk``, either way
+     - 1000 - 40 - 50 - 50
+     - 860 ps
+   * - ``axi_aclk`` to ``axi_aclk``
+     - 2000 - 40 - 50 - 50
+     - 1860 ps
+
+The port budgets are listed in *Integration notes for the defect screening
+engine*. Long paths are cut in the RTL while it is cheap. Before routing
+starts, the placed design must be within about 5% of the period at SS (worst
+slack no lower than -50 ps), with scan flops, clock gates, OCV and
+uncertainty in. At most 28% of the cells may be SLVT, and LVT is the primary
+flavour.
+
+The block is hardened as one flat level, with no hardened partition inside
+it. Flat timing across a hierarchy therefore does not apply, and every path
+is timed by the block's own sign-off.
+
+Manufacturability rules
+-----------------------
+
+The product's rules are applied by script to the installed kit at build
+time:
+
+* Signals route on M1 to M7. M8 and M9 carry only ``VDD`` and ``VSS``.
+* Every fourth M7 track across the block is reserved for the chip's global
+  routing. These are the track indices 3, 7, 11 and so on from the die's
+  left edge, 0.256 um apart. Routing obstructions cover them, and the power
+  grid's M7 straps and vias avoid them.
+* Clock trunks route on M6 and M7 only. Clock pins are on M7, off the
+  reserved tracks.
+* Flops, full adders and every master with five or more signal pins get one
+  placement site (0.054 um) of padding on each side. The list of masters is
+  built from the kit's LEF at build time.
+
+The project's rule check reads the final database and counts clock trunk
+segments off M6 and M7, block wires on reserved M7 tracks, and listed cells
+without their padding. Each count must be zero. The check is also run once
+on a damaged database to show that it fails.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from
+*Interface of the defect screening engine*. The testbench reports three
+figures:
+
+======================== =================================== ================
+Figure                   Meaning                             Goal
+======================== =================================== ================
+``beats_per_cycle``      Beats accepted per cycle while the  1.0
+                         stream runs
+``page_count_latency``   Worst cycle of ``page_count_valid`` At most 7 (6 by
+                         after a page's last beat            design)
+``scan_cycles``          Cycles from the step end to the end About 270 with
+                         of the scan                         four lanes
+======================== =================================== ================
+
+The bench run or flow run that covers each fault found in the review of this
+plan is listed in *Design review of the plan*.
