@@ -229,11 +229,12 @@ Offset  Name                 Bits   Reset   Description
                                             19:16 plane mask; reads 0
 ======= ==================== ====== ======= ===================================
 
-Unused bits read zero. ``SECTOR_BEATS`` and ``SECTOR_THRESHOLD`` are sampled
+Unused bits read zero. The clamping of ``SECTOR_BEATS`` applies to the whole written word after the
+byte strobes. ``SECTOR_BEATS`` and ``SECTOR_THRESHOLD`` are sampled
 by the core with the first beat of every page. The classifier settings
 (``LAYER_THRESHOLD``, ``CROSS_STRINGS``, ``PILLAR_THRESHOLD``,
-``REMAP_KINDS``) are sampled with the first beat after each accepted step end
-(and after the core reset), and that copy is used for the scan of the step
+``REMAP_KINDS``) are sampled with the first accepted ``fail_first`` beat after
+each accepted step end (and after the core reset), and that copy is used for the scan of the step
 when it ends. A step that saw no beat is scanned with the values at its step
 end. So a write during step 5 applies to step 6 at the earliest, and a whole
 step is always classified with one set of values. ``REMAP_PARTNERS`` is read
@@ -252,7 +253,7 @@ core reset only.
 ======= ========================== ===========================================
 Offset  Name                       Description
 ======= ========================== ===========================================
-0x0040  ``STATUS``                 Bit 0 core in reset, bit 1 a scan is in
+0x0040  ``STATUS``                 Bit 0 core in reset (reads 1 during it), bit 1 a scan is in
                                    progress, bit 2 the solver queue is not
                                    empty
 0x0044  ``PAGES_LOGGED``           Pages entered into the update queue
@@ -312,7 +313,8 @@ Each plane has 256 log words, one per layer. A word holds a 16-bit count and
 
 Every page that ends enters the update queue as {step, plane, layer, string,
 count, 32 sector flags}, with the page count saturated to 16 bits. The queue
-holds 8 updates, and a page that finds it full is lost and counted in
+holds 8 updates, the one waiting at its head included, and a page that finds
+it full is lost and counted in
 ``UPDATE_OVERFLOWS``. The queue is served in order, and one update at a time
 is written into its plane's word:
 
@@ -354,8 +356,10 @@ pointer has passed it. Window reads of a plane wait until its scan has ended.
 The macro port of a plane is therefore shared in this order: the update
 behind the pointer, the scan, other updates, and last the window reads.
 
-The scan time of a plane is 256 cycles, plus 8 after the step end, the
-pipeline, and the port cycles of the updates written during the scan. It does not
+The scan time of a plane is 256 cycles, plus 8 after the step end, at most
+16 of pipeline, and the port cycles of the updates written during the scan.
+With two lanes the second plane of a lane adds the first plane's 256 read
+cycles and pauses. It does not
 depend on the record link.
 
 Classification
@@ -437,7 +441,8 @@ Record formats
 --------------
 
 Bits 63:60 give the kind. Plane and step are in bits 59:58 and 57:50 where
-the kind has them. Other bits are zero.
+the kind has them. The step is ``sweep_step`` of the step end that started the
+scan, also for a plane that saw no page in that step. Other bits are zero.
 
 ============ ====== ============================================================
 Kind         63:60  Fields
@@ -448,7 +453,8 @@ Cross        0x3    47:40 first layer, 39:32 last layer, 31:28 string mask
 Pillar start 0x4    49:48 string, 47:40 layer, 31:0 sector mask
 Pillar end   0x5    49:48 string, 47:40 last flagged layer, 31:0 sector mask
 Summary      0x6    49:40 scan cycles, 39:32 records sent, 31:24 records
-                    dropped, 23 plane flagged for remap, 22 last step of block
+                    dropped, 23 plane flagged for remap at this step, 22 last step
+                    of block
 Remap        0x7    47:32 block, 31:28 plane mask, 6:0 spare index
 No spare     0x8    47:32 block, 31:28 plane mask
 ============ ====== ============================================================

@@ -1,7 +1,7 @@
 // Defect screening engine
 
 module defect_screen #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic         clk,
     input  logic         axi_aclk,
