@@ -1,0 +1,44 @@
+# Build of defect_screen
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+FLOW_VARIANT ?= base
+WORK_HOME = build/flow
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 has no scan twin, and the RVT cells are read only as the port
+# driver of the constraints.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place ci-flow report-place clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+report-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# Global placement, then the floorplan and constraint checks on its database
+ci-flow:
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+		CHECK_ODB=3_3_place_gp.odb
+
+clean:
+	rm -rf $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT) \
+		$(WORK_HOME)/logs/asap7/defect_screen/$(FLOW_VARIANT) \
+		$(WORK_HOME)/reports/asap7/defect_screen/$(FLOW_VARIANT) \
+		$(WORK_HOME)/objects/asap7/defect_screen/$(FLOW_VARIANT)

@@ -1,0 +1,73 @@
+# Flow settings for defect_screen
+
+export DESIGN_NAME = defect_screen
+export DESIGN_NICKNAME = defect_screen
+export PLATFORM = asap7
+
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR = $(PROJECT_ROOT)/flow
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# Sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Macros
+MACROS = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Threshold voltages: LVT gives the flops and clock buffers, SLVT is allowed.
+# The RVT buffer library is read only for the port driver of the constraints.
+export ASAP7_USE_VT = LVT SLVT
+DRIVER_LIB_SLOW = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+DRIVER_LIB_FAST = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(DRIVER_LIB_SLOW)
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(DRIVER_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(DRIVER_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_PDN_TCL = $(FLOW_DIR)/reserved_tracks.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# Later stages legalize again and need the same padding
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Sign-off parasitics for the power straps
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,5 @@
+# Supply connections
+
+# Connect the cells that placement and repair have added, since the flow
+# otherwise leaves their supply pins open until the final report
+global_connect
