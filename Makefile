@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow report-place clean
+.PHONY: synth floorplan place ci-flow report-place bench early picture ci clean
 
 synth:
 	$(ORFS) synth
@@ -36,6 +36,26 @@ ci-flow:
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
 		CHECK_ODB=3_3_place_gp.odb
+
+# Testbench, coverage and mutants on the RTL
+SIGNOFF_CONFIG = signoff/defect_screen.toml
+SIGNOFF_CORES ?= 4
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Constraints and taps on the placed database
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Small picture of the placed design
+picture:
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=build/placed_boxes.txt \
+		openroad -exit -no_splash scripts/layout_boxes.tcl
+	python3 scripts/layout_picture.py build/placed_boxes.txt doc/images/placed.png 600
+
+# Continuous integration: RTL checks, then the flow through global placement
+ci: bench ci-flow early
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT) \
