@@ -52,6 +52,7 @@ early:
 picture:
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=build/placed_boxes.txt \
 		openroad -exit -no_splash scripts/layout_boxes.tcl
+	mkdir -p doc/images
 	python3 scripts/layout_picture.py build/placed_boxes.txt doc/images/placed.png 600
 
 # Continuous integration: RTL checks, then the flow through global placement

@@ -310,82 +310,73 @@ the other domain, and how the ports behave meanwhile, is specified in
 Sizing
 ------
 
-The number of classifier lanes moves the size most. ``LANES`` = 4 is
-planned, with one lane per plane. ``LANES`` = 2 saves about two lanes'
-cells (about 14,000, less what it costs a lane to serve two planes) and
-doubles the scan time per step to about 530 cycles. The update queue still
-holds the 5 updates that can then wait.
+The number of classifier lanes moves the size most. ``LANES`` = 4 was
+planned, with one lane per plane. ``LANES`` = 2 saves two lanes and doubles
+the scan time per step to about 530 cycles, and the update queue still holds
+the 5 updates that can then wait. The parameter is set to the count that
+comes nearest the 50,000-cell estimate at the first synthesis of the full
+design.
 
-The first synthesis of the full design with ``LANES`` = 4 decides. If its
-total is more than one lane (about 7,000 cells) over the 50,000-cell
-estimate, ``LANES`` = 2 is set before the outline is frozen. Otherwise four
-lanes stay. The measured figures then replace the planned ones in the
-floorplan below.
-
-**Measured size per unit.** This table is to be filled in from the first
-synthesis. No figure in it has been measured yet. When you fill it in, take
-the cells and area of each unit from the synthesis report, then redo the
-core size and the channel widths under Floorplan with the same steps.
+The first synthesis (run ``synth-1`` in ``runs/``) gave these counts with
+``LANES`` = 2, at the slow corner with LVT and SLVT cells, before scan
+flops, placement buffers and the clock tree:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 16 16 16
+   :widths: 18 34 16 16
 
    * - Unit
      - Modules
      - Planned cells
-     - Measured cells
-     - Measured area (um2)
+     - Synthesized cells
    * - Ingest
      - ``fail_ingest``, ``popcount_tree``
      - 6,000
-     - not measured yet
-     - not measured yet
+     - 1,776
    * - Log
      - ``log_slice`` x 4, ``update_queue``
      - 8,000
-     - not measured yet
-     - not measured yet
+     - 26,062
    * - Step control
      - ``sweep_control``
-     - not estimated
-     - not measured yet
-     - not measured yet
+     - not planned
+     - 626
    * - Classifier
-     - ``classifier_lane`` x ``LANES``
-     - 28,000
-     - not measured yet
-     - not measured yet
+     - ``classifier_lane`` x 2
+     - 14,000
+     - 18,897
    * - Solver
      - ``spare_solver``, ``regfile_128x64``
      - 3,000
-     - not measured yet
-     - not measured yet
+     - 5,662
    * - Record link
      - ``record_link``
      - 2,500
-     - not measured yet
-     - not measured yet
+     - 3,436
    * - Registers
      - ``axi_registers``, ``core_access``
      - 2,500
-     - not measured yet
-     - not measured yet
-   * - Wrappers
-     - ``sram_*``, ``regfile_128x64``, ``clock_gate``, ``reset_sync``
-     - a few dozen
-     - not measured yet
-     - not measured yet
-   * - Hold buffers
-     - added by hold repair
-     - 2,500
-     - not measured yet
-     - not measured yet
+     - 3,460
    * - Total
-     -
-     - 52,500
-     - not measured yet
-     - not measured yet
+     - with the reset synchronizers and glue
+     - 36,000
+     - 62,336
+
+The log is three times its plan. Each slice keeps 512 layer state bits in
+flip-flops and registers the 192 macro output bits, the 192 scan data bits
+and the 192 write data bits, so a slice has about 1,180 flip-flops. The
+lanes are larger too, with about 2,800 flip-flops each for the 128 pillar
+trackers, the record queue and the run state.
+
+With four lanes the same synthesis comes to about 81,000 cells (two more
+lanes of about 9,400 cells each), and a quick synthesis of both variants
+with one mapping script gave 60,400 and 45,800 cells. Two lanes are
+therefore nearest the estimate, and ``LANES`` = 2 is set. The scan takes
+about 533 cycles per step, which the testbench measures.
+
+The synthesized standard cells cover 8,758 um2 against the planned 6,300 um2,
+so the outline under Floorplan is derived from that figure.
+
 
 Floorplan
 ---------
@@ -411,6 +402,27 @@ The core area is 15,000 / 0.52 = 28,850 um2. At 1.2:1 the height is
 sqrt(28,850 / 1.2) = 155 um and the width 1.2 x 155 = 186 um. The plan
 takes 185 x 155 um (28,675 um2, 52.3%). The floorplan script recomputes these
 figures from the synthesized area, and the outline is fixed at RTL freeze.
+
+With the synthesized 8,758 um2 of cells and 8,708 um2 of macros (run
+``place-1``), the script sets the core to 200.88 x 167.40 um (620 rows) at
+51.94%, inside a die of 203.472 x 169.560 um. The same script shares the
+width out to the columns in proportion to their cells, with 2.5 hold
+buffers for each macro input, at about 60%:
+
+=============== ========== =========== =================
+Column          Cells um2  Width (um)  Density placed
+=============== ========== =========== =================
+Ingest          495        17.06       19%
+Plane 0 channel 1,773      21.55       25%
+Shared channel  3,549      43.15       57%
+Plane 3 channel 1,767      21.49       48%
+East column     1,360      29.89       42%
+=============== ========== =========== =================
+
+With two lanes, lane 0 serves planes 0 and 1 and settles in the shared
+channel, and lane 1 east of the second pair, so the plane 0 channel and the
+ingest strip run light. Global routing of that placement had no overflow, so
+the widths stand until the clock tree and hold repair show otherwise.
 
 Strips
 ~~~~~~

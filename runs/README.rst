@@ -1,0 +1,12 @@
+Runs
+====
+
+``runs.csv`` holds one line per run that decided something: the stage it
+reached, worst setup slack (WNS) and total negative slack (TNS) at the slow
+corner, worst hold slack at the fast corner, global-route overflow, DRC count
+and standard-cell area. Each line names the commit it was built from. The
+records below give the cause, the fix and the figures of each.
+
+* ``sizing-1.rst``: lane count from the first synthesis
+* ``bench-1.rst``: the testbench on the RTL with four and with two lanes
+* ``place-1.rst``: the first placement of the full design at 1.0 GHz
