@@ -31,7 +31,7 @@ First reading
        behind the scan pointer are written at once. Updates ahead of it wait
        in one shared queue of 8 entries, which holds the worst case of 3
        (5 with two lanes). Overflows are counted.
-     - ``test=r1``: back-to-back shortest pages to one plane across a step
+     - ``test=update_queue``: back-to-back shortest pages to one plane across a step
        end. ``UPDATE_OVERFLOWS`` stays zero.
    * - R2
      - A gross defect failing every layer of every plane gave 1,024 layer
@@ -41,7 +41,7 @@ First reading
      - The scan never waits for the link. Consecutive failing layers merge
        into one record, a full lane queue counts what it drops, and a
        summary per plane reports the counts.
-     - ``test=r2``: every layer failing with ``rec_ready`` toggling.
+     - ``test=gross_defect``: every layer failing with ``rec_ready`` toggling.
        ``scan_cycles`` unchanged, summaries match the model.
    * - R3
      - With ``rec_ready`` registered at the pin, ready high in one cycle and
@@ -51,7 +51,7 @@ First reading
      - Only ``rec_valid`` and ``rec_data`` are registered. The raw
        ``rec_ready`` drives the output register's load enable, with 550 ps
        after its input delay.
-     - ``test=r3``: ``rec_ready`` random in every cycle. Every record
+     - ``test=ready_random``: ``rec_ready`` random in every cycle. Every record
        arrives once and in order.
    * - R4
      - A plane flagged at steps 4 to 12 took nine spares, and two requests
@@ -61,7 +61,7 @@ First reading
      - Flagged planes are ORed over the steps of a block, and one request is
        queued at its last step. A row holds a 16-bit field per plane,
        written through the macro's write mask.
-     - ``test=r4``: remap table read back over AXI against the model.
+     - ``test=remap``: remap table read back over AXI against the model.
    * - R5
      - With the step end in cycle 6 after the last beat, the scan read
        layer 0 before the last page's update was written, so the page
@@ -69,7 +69,7 @@ First reading
      - High
      - Updates carry their step. A plane's scan starts only when no update
        of the ending step for that plane is left.
-     - ``test=r5``: the step end in each of the 12 cycles after the last
+     - ``test=step_end``: the step end in each of the 12 cycles after the last
        beat.
    * - R6
      - The layer state bits, run counters and free bitmaps sat behind clock
@@ -79,8 +79,9 @@ First reading
      - The synchronized reset is ORed into every clock gate's enable. The
        minimum reset length covers the synchronizer, the gate latch and the
        distribution register.
-     - Four-state reset simulation (Icarus). ``test=r6``: random start
-       state at the minimum reset length.
+     - ``test=reset_start``: random start state at the minimum reset
+       length. The four-state reset simulation (Icarus) is planned and not
+       written yet.
    * - R7
      - A window read accepted in the first cycle of a core reset was never
        answered, which hangs AXI4-Lite, and after an AXI reset a late core
@@ -89,7 +90,7 @@ First reading
      - While the core is in reset, the AXI side answers core-served
        addresses with SLVERR. The AXI reset withdraws an outstanding access
        (see S6).
-     - ``test=r7``: each reset alone in mid-traffic, accesses in the first
+     - ``test=reset_each``: each reset alone in mid-traffic, accesses in the first
        cycle of a reset and after it, a reset in each cycle of a window
        read.
    * - R8
@@ -98,8 +99,8 @@ First reading
        the padded tree.
      - Medium
      - Cycle 6 is specified, and the counter tree is held to two stages.
-     - ``page_count_latency`` in every bench run (at most 7). Placement run:
-       timing of the tree stages at SS.
+     - ``page_count_latency`` in every bench run (6 in each). Run
+       ``place-1``: the tree stages are off the worst paths at SS.
    * - R9
      - At 0.126 um2 a cell, planes 1 and 2 need about 2,270 um2 in their
        shared channel, but a 15 um channel gave 1,430 um2 of rows after
@@ -108,8 +109,8 @@ First reading
      - Channels are sized from their own cells, padding and hold buffers at
        60%: 19 um for one plane, 37 um shared, 18 um ingest, 25 um east
        column.
-     - Placement run: density and overflow per channel from the congestion
-       map.
+     - Run ``place-1``: channels sized from the synthesized cells, densities
+       of 19 to 57% and no global-route overflow.
    * - R10
      - The macros' 50 ps hold (55 ps derated) against a flop
        clock-to-output of 28 to 36 ps at FF leaves about 1,000 macro inputs
@@ -119,7 +120,8 @@ First reading
      - About 2,500 hold buffers are counted in the cells and channel widths.
        An early macro tap of up to 40 ps is the alternative, chosen from
        placed figures within the 80 ps skew limit.
-     - Clock tree and routing runs: hold at FF with the hold buffer count.
+     - Clock tree and routing runs: hold at FF with the hold buffer count
+       (not run yet).
 
 Second reading
 --------------
@@ -149,7 +151,7 @@ Second reading
      - An entry of the lane's record queue holds all records of one layer,
        and a pillar record carries a 32-bit sector mask per string, so the
        twenty runs make one Pillar end record.
-     - ``test=s2``: twenty pillar runs ending together on layer 255.
+     - ``test=irregular``: twenty pillar runs ending together on layer 255.
    * - S3
      - A request naming only some planes of a multi-plane group took a
        free index of those planes alone, so the partners could later get a
@@ -157,14 +159,14 @@ Second reading
      - High
      - Every request that shares a plane with ``REMAP_PARTNERS`` is widened
        to all partner planes before the AND.
-     - ``test=r4``: partners kept at one common index.
+     - ``test=remap``: partners kept at one common index.
    * - S4
      - Settings sampled at the step end took a threshold written for the
        next step, so a step was classified with the next step's settings.
      - Medium
      - The core keeps a step copy, loaded with the first beat after a step
        end, and a scan copy, loaded from it at the step end.
-     - ``test=s4``: a threshold written during a step applies from the
+     - ``test=workload`` and ``test=registers``: a threshold written during a step applies from the
        next step.
    * - S5
      - With a full record queue, the summary that reports the drops was
@@ -173,7 +175,8 @@ Second reading
      - The summary has a slot outside the record queue. A step end that
        arrives before all four summaries have entered the link is ignored
        and counted in ``STEP_OVERRUNS``.
-     - ``test=r2``: summaries after drops, and a step end during a scan.
+     - ``test=gross_defect``: summaries after drops. ``test=irregular``: a
+       step end during a scan.
    * - S6
      - Two AXI resets during one window read flipped the tag bit back, so
        the old core answer matched a new read and returned wrong data.
@@ -181,7 +184,7 @@ Second reading
      - A four-phase access channel replaces the tag. The AXI reset
        withdraws the request, and the AXI side accepts no access until the
        core reports that nothing of the old one is left.
-     - ``test=r7``: two AXI resets while a window read waits behind a
+     - ``test=reset_each``: two AXI resets while a window read waits behind a
        scan.
 
 Checked without a fault
