@@ -294,11 +294,7 @@ module axi_registers #(
             remap_partners <= 4'hF;
         end else if (state == WRITE && config_register) begin
             case (word)
-                6'd2: begin
-                    if (wstrb[0]) begin
-                        sector_beats <= clamped_beats;
-                    end
-                end
+                6'd2: sector_beats <= clamped_beats;
                 6'd3: sector_threshold <= written_value[12:0];
                 6'd4: layer_threshold <= written_value[15:0];
                 6'd5: cross_strings <= written_value[2:0];
