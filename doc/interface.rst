@@ -357,7 +357,9 @@ The macro port of a plane is therefore shared in this order: the update
 behind the pointer, the scan, other updates, and last the window reads.
 
 The scan time of a plane is 256 cycles, plus 8 after the step end, at most
-16 of pipeline, and the port cycles of the updates written during the scan.
+16 of pipeline, the wait for updates of the ending step that are still
+queued at the step end (about 4 cycles each), and the port cycles of the
+updates written during the scan.
 With two lanes the second plane of a lane adds the first plane's 256 read
 cycles and pauses. It does not
 depend on the record link.
