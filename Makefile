@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow report-place bench early picture ci clean
+.PHONY: synth floorplan place ci-flow report-place bench early picture reset-xcheck own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -55,8 +55,20 @@ picture:
 	mkdir -p doc/images
 	python3 scripts/layout_picture.py build/placed_boxes.txt doc/images/placed.png 600
 
+# Four-state simulation of both resets on the RTL
+reset-xcheck:
+	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
+
+# Own checks on the placed database: SLVT share and utilization
+PLACED_ODB = $(RESULTS)/3_place.odb
+
+own-checks: reset-xcheck
+	@test -f $(PLACED_ODB) || { echo "own-checks: $(PLACED_ODB) is not built"; exit 1; }
+	ODB_FILE=$(PLACED_ODB) openroad -exit -no_splash scripts/slvt_share.tcl
+	ODB_FILE=$(PLACED_ODB) openroad -exit -no_splash scripts/utilization.tcl
+
 # Continuous integration: RTL checks, then the flow through global placement
-ci: bench ci-flow early
+ci: reset-xcheck bench ci-flow early
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT) \
