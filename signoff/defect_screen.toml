@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/defect_screen/synth.v"
-odb = "build/defect_screen/final.odb"
-gds = "build/defect_screen/final.gds"
+synth = "build/flow/results/asap7/defect_screen/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/defect_screen/base/6_final.odb"
+gds = "build/flow/results/asap7/defect_screen/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
