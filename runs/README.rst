@@ -11,6 +11,6 @@ records below give the cause, the fix and the figures of each.
 * ``bench-1.rst``: the testbench on the RTL with four and with two lanes
 * ``place-1.rst``: the first placement of the full design at 1.0 GHz
 * ``mutants-1.rst``: coverage and mutants on the RTL
-* ``gatesim-1.rst``: the testbench on the synthesized netlist
+* ``gatesim-1.rst``: the testbench on the synthesized netlist (runs gatesim-1 and gatesim-2)
 * ``own-checks-1.rst``: the four-state reset check, SLVT share and utilization
 * ``cts-0.rst``: the clock tree with stock settings (stopped)

@@ -19,3 +19,11 @@ and from all ones, so no run depends on a register value before reset. The
 final netlist does not exist yet, so its half of the check cannot run and
 fails. The size check passes: 62,327 cells against 1.5 times the 100,000
 planned.
+
+The same check on the synthesized netlist of f6b932a (run ``gatesim-2``, from
+the clean clone of the CI run) passed every run on it::
+
+    ERROR gatesim      10 of 11 items passed, 116 s
+            error final/build: files.odb: there is no file .../6_final.odb
+
+The one item left is the final netlist, which is not built yet.

@@ -6,3 +6,4 @@ place-1,0c9fc04,detailed placement,+20.9 (+44.8 func),0,-16.4 (ideal clocks),0,n
 cts-0,0c9fc04,clock tree (stock settings; stopped in repair),-207.7 at outputs,-30032,,,not run,,"port budgets did not follow the tree: 145 output endpoints (page_count_, rec_) short; stopped"
 mutants-1,f6b932a,RTL coverage and mutants,,,,,,,"lines 99.4%, branches 97.8%, mutants 27 of 30 and 20 of 20 control; 3 survivors"
 gatesim-1,0c9fc04,synthesized netlist in simulation,,,,,,,"62327 cells; 9 of 10 runs pass from three random starts and all ones; registers fails as on the RTL before f6b932a"
+gatesim-2,f6b932a,synthesized netlist in simulation,,,,,,,"all 10 runs pass on the synthesized netlist from three random starts and all ones; final netlist not built"
