@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow report-place bench early picture reset-xcheck own-checks ci clean
+.PHONY: synth floorplan place ci-flow report-place cts grt bench early picture reset-xcheck own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -30,6 +30,13 @@ place:
 
 report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# Clock tree with timing repair, then global route
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
 
 # Global placement, then the floorplan and constraint checks on its database
 ci-flow:

@@ -61,13 +61,31 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+# Stitch the scan chains by the global placement, ahead of repair_design so
+# that the chain nets get buffered with the rest
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
 # Later stages legalize again and need the same padding
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Clock tree. Timing repair moves into POST_CTS_TCL, after the constraints
+# are read again, because the stock step repairs against port budgets that
+# count from the ideal clock edge.
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(FLOW_DIR)/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Clock trunks on M6 and M7, leaf nets on the signal layers. The global
+# router gives the clock layer range only to clock nets that reach no
+# register, which are the trunks.
+export MIN_CLK_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Sign-off parasitics for the power straps
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -14,3 +14,4 @@ records below give the cause, the fix and the figures of each.
 * ``gatesim-1.rst``: the testbench on the synthesized netlist (runs gatesim-1 and gatesim-2)
 * ``own-checks-1.rst``: the four-state reset check, SLVT share and utilization
 * ``cts-0.rst``: the clock tree with stock settings (stopped)
+* ``cts-1.rst``: clock tree, scan chains and global route
