@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow report-place cts grt bench early picture reset-xcheck own-checks ci clean
+.PHONY: synth floorplan place ci-flow report-place cts grt finish views signoff bench early picture reset-xcheck own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,28 @@ cts:
 
 grt:
 	$(ORFS) grt
+
+# Detailed route, fill, final report and GDS
+finish:
+	$(ORFS) finish
+
+# Hand-off views: abstract, timing model and parasitics of each corner,
+# netlist, GDS and constraints. Each corner runs in a session of its own,
+# because with both loaded the fast model gets the slow delays.
+VIEWS_DIR = build/views
+
+views: finish
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_slow \
+		CORNERS=slow VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_fast \
+		CORNERS=fast VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/defect_screen.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+
+# Full build from the RTL to GDS, then the signoff command and the own
+# checks of the final layout. Fails unless every one passes.
+signoff: views
+	RESULTS=$(RESULTS) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
 # Global placement, then the floorplan and constraint checks on its database
 ci-flow:

@@ -3,6 +3,14 @@
 source $::env(PROJECT_ROOT)/flow/clock_report.tcl
 set block [ord::get_db_block]
 
+# Return the root buffers to their ports. The tree builder moves them to
+# the middle of their loads, which leaves the port's weak driver on a long
+# wire (70 ps at the slow corner).
+source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
+foreach port {clk axi_aclk} {
+    place_below_port [$block findInst ${port}_root] $port
+}
+
 # Find the ungated leaf nets of each clock, with the place of their buffer
 set leaves {}
 foreach net [$block getNets] {
@@ -70,6 +78,11 @@ foreach entry $::macro_clock_pins {
 # Propagate the clocks
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Bring each gated group to the mean arrival of the free registers
+balance_clock_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+    ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} 10 4
 estimate_parasitics -placement
 
 # Mean late latency of a clock's registers at the slow corner, in ps

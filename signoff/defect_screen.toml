@@ -25,6 +25,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan ports in functional mode. The specification budgets them only for
+# shift, so functional mode gives them the same 40% share of its period.
+# scan_in reaches only scan inputs that scan_en = 0 deselects, and scan_out
+# is the last flop of its chain.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Sign-off of the final layout: the signoff command and the own checks
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+results=${RESULTS:-build/flow/results/asap7/defect_screen/base}
+logs=build/signoff_logs
+cores=${SIGNOFF_CORES:-8}
+mkdir -p "$logs"
+failed=()
+
+# Run one check, keep its log and note a failure
+check() {
+    local name=$1
+    shift
+    echo "signoff.sh: running $name"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        echo "signoff.sh: $name passed"
+    else
+        echo "signoff.sh: $name FAILED (log $logs/$name.log)"
+        failed+=("$name")
+    fi
+    tail -n 4 "$logs/$name.log" | sed "s/^/  $name: /"
+}
+
+# Check that the final files exist
+for file in 6_final.odb 6_final.gds 6_final.v; do
+    [ -f "$results/$file" ] || { echo "signoff.sh: FAIL (missing $results/$file)"; exit 1; }
+done
+
+# Run the signoff command, which must give SIGNOFF PASS
+signoff_run() {
+    signoff run signoff/defect_screen.toml -j "$cores" --out build/signoff/defect_screen
+    tail -n 1 "$logs/signoff.log" | grep -q "^SIGNOFF PASS"
+}
+check signoff signoff_run
+
+# Run the checks that the command does not make
+check rule_check env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/rule_check.tcl
+check clock_check scripts/clock_check.sh "$results/6_final.odb"
+check scan_flush scripts/scan_flush.sh "$results/6_final.v" "$results/6_final.odb"
+check slvt_share env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/slvt_share.tcl
+check utilization env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/utilization.tcl
+check reset_xcheck scripts/reset_xcheck.sh
+
+# Report the outcome
+if [ ${#failed[@]} -eq 0 ]; then
+    echo "signoff.sh: every check passed"
+    exit 0
+fi
+echo "signoff.sh: ${#failed[@]} failed: ${failed[*]}"
+exit 1
