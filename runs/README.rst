@@ -15,3 +15,4 @@ records below give the cause, the fix and the figures of each.
 * ``own-checks-1.rst``: the four-state reset check, SLVT share and utilization
 * ``cts-0.rst``: the clock tree with stock settings (stopped)
 * ``cts-1.rst``: clock tree, scan chains and global route
+* ``mutants-2.rst``: bench sequences that catch the last three surviving mutants
