@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow report-place cts grt finish views signoff bench early picture reset-xcheck own-checks ci clean
+.PHONY: synth floorplan place ci-flow report-place cts grt finish views signoff scan-flush scan-break bench early picture reset-xcheck own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -83,6 +83,14 @@ picture:
 		openroad -exit -no_splash scripts/layout_boxes.tcl
 	mkdir -p doc/images
 	python3 scripts/layout_picture.py build/placed_boxes.txt doc/images/placed.png 600
+
+# Scan shift simulation through every chain of the final netlist, and the
+# same on a copy with one chain broken, which must fail
+scan-flush:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.odb
+
+scan-break:
+	FLOW_HOME=$(FLOW_HOME) tests/cases/scan_break.sh $(RESULTS)/6_final.v
 
 # Four-state simulation of both resets on the RTL
 reset-xcheck:
