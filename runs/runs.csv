@@ -9,4 +9,4 @@ gatesim-1,0c9fc04,synthesized netlist in simulation,,,,,,,"62327 cells; 9 of 10 
 gatesim-2,f6b932a,synthesized netlist in simulation,,,,,,,"all 10 runs pass on the synthesized netlist from three random starts and all ones; final netlist not built"
 cts-1,ae1aca1,global route after clock tree,-44.0,-318,+9.1,0,not run,,"clk insertion mean 404 ps (limit 350), skew 149 ps (limit 80); 15377 hold buffers; 83046 cells; scan chains stitched"
 mutants-2,367f3f3,RTL coverage and mutants,,,,,,,"lines 99.4%, branches 97.8%, mutants 30 of 30 and 20 of 20 control; new bench sequences for the three survivors of mutants-1"
-scanflush-1,f66dde4,scan shift simulation on the global-routed netlist,,,,,,,"16 chains (15 x 918-919 on clk, 1 x 150 on axi_aclk), 13930 scan flops, all flush; a chain broken at SI or SE fails"
+scanflush-1,69a5e10,scan shift simulation on the global-routed netlist,,,,,,,"16 chains (15 x 918-919 on clk, 1 x 150 on axi_aclk), 13930 scan flops, all flush; a chain broken at SI or SE fails"
