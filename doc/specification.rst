@@ -556,6 +556,34 @@ clock the flops around them, and have no tree of their own. Clock gates are
 ICGs whose ``SE`` is driven by ``scan_en``. They stop the layer state bits,
 the pillar run counters and the free bitmaps while they are idle.
 
+Tree structure
+~~~~~~~~~~~~~~
+
+Each clock port drives one ``BUFx16f`` placed just inside the core below the
+pin, so that the port's driver sees a short net. The tree is built only below
+that buffer, and the clock gates' outputs get no tree of their own. A clock
+gate therefore stands at the leaf level, in the place of a leaf buffer, and
+its registers see the same depth as the free registers:
+
+* A gate with more than 24 registers is cloned before the tree is built.
+  Each copy takes one compact group of registers, found by cutting the
+  group's bounding box across its longer side, and is placed at the group's
+  centre. The 4 free bitmap gates (128 registers each), the 16 record link
+  entry gates (64 each) and 10 lane gates become 200 gates in all.
+* Each gate is sized by its load: ``ICGx2`` up to 4 registers, ``ICGx3`` up
+  to 12 and ``ICGx5`` up to 24.
+* The tree builder moves the port buffers to the middle of their loads, which
+  leaves the port's driver on a long wire and cost about 50 ps of insertion.
+  They are put back below their pins once the tree is built.
+* Each gate is then resized one step a round, for up to four rounds, until
+  the mean arrival of its registers is within 10 ps of the mean arrival of
+  the free registers of its clock. Its own delay is the one part of a gated
+  branch that can move without changing the tree.
+* ``axi_aclk`` has 150 registers and a shallow tree, so a chain of ``BUFx4``
+  at its port delays it until its mean arrival matches that of ``clk``.
+
+The figures of each run are in the runs table.
+
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
 

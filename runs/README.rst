@@ -17,3 +17,4 @@ records below give the cause, the fix and the figures of each.
 * ``cts-1.rst``: clock tree, scan chains and global route
 * ``mutants-2.rst``: bench sequences that catch the last three surviving mutants
 * ``scanflush-1.rst``: the scan shift simulation through every chain, and on broken chains
+* ``cts-2.rst``: the clock tree with clock gates at the leaf level
