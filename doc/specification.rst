@@ -400,12 +400,14 @@ Total                                      15,008
 
 The core area is 15,000 / 0.52 = 28,850 um2. At 1.2:1 the height is
 sqrt(28,850 / 1.2) = 155 um and the width 1.2 x 155 = 186 um. The plan
-takes 185 x 155 um (28,675 um2, 52.3%). The floorplan script recomputes these
-figures from the synthesized area, and the outline is fixed at RTL freeze.
+takes 185 x 155 um (28,675 um2, 52.3%). The floorplan script computed these
+figures from the synthesized area until RTL freeze, which fixed the outline.
 
 With the synthesized 8,758 um2 of cells and 8,708 um2 of macros (run
 ``place-1``), the script sets the core to 200.88 x 167.40 um (620 rows) at
-51.94%, inside a die of 203.472 x 169.560 um. The same script shares the
+51.94%, inside a die of 203.472 x 169.560 um. This is the outline of the RTL freeze,
+and the script now keeps its 620 rows and prints the count that the netlist
+would ask for. The same script shares the
 width out to the columns in proportion to their cells, with 2.5 hold
 buffers for each macro input, at about 60%:
 
@@ -714,6 +716,23 @@ The project's rule check reads the final database and counts clock trunk
 segments off M6 and M7, block wires on reserved M7 tracks, and listed cells
 without their padding. Each count must be zero. The check is also run once
 on a damaged database to show that it fails.
+
+RTL freeze
+----------
+
+The RTL of commit f6b932a is frozen. Later RTL changes need a reason from a
+report, a review or a failing test, and each is recorded with that reason.
+The outline is fixed with it:
+
+========== ================= ===============
+Outline    Width x height    Area
+========== ================= ===============
+Die        203.472 x 169.560 34,500.7 um2
+Core       200.880 x 167.400 33,627.3 um2
+========== ================= ===============
+
+Both are at 1.2:1, and standard cells and macros took 51.94% of the core at
+the start of floorplanning (run ``place-1``).
 
 Verification
 ------------

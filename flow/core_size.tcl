@@ -32,7 +32,11 @@ set utilization 0.52
 set aspect 1.2
 set sites_per_row [expr {round($aspect * $row_height / $site_width)}]
 set target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($target / ($sites_per_row * $site_width * $row_height)))}]
+set computed_rows [expr {round(sqrt($target / ($sites_per_row * $site_width * $row_height)))}]
+
+# Keep the outline of the RTL freeze, 620 rows, whatever the netlist gives.
+# The count the netlist asks for is printed so that any drift shows.
+set rows 620
 set core_width [expr {$rows * $sites_per_row * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -47,6 +51,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 puts [format "core_size: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "core_size: core %.3f x %.3f um (%d rows), utilization %.2f%%" \
-    $core_width $core_height $rows [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "core_size: core %.3f x %.3f um (%d rows, %d from the netlist), utilization %.2f%%" \
+    $core_width $core_height $rows $computed_rows [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts "core_size: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"
