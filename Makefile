@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow report-place cts grt finish views signoff scan-flush scan-break bench early picture reset-xcheck own-checks ci clean
+.PHONY: synth floorplan place ci-flow report-place cts grt finish views signoff scan-flush scan-break rule-check rule-damage bench early picture reset-xcheck own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -91,6 +91,15 @@ scan-flush:
 
 scan-break:
 	FLOW_HOME=$(FLOW_HOME) tests/cases/scan_break.sh $(RESULTS)/6_final.v
+
+# Manufacturability rule check of the final database, and the same on a
+# damaged copy, which must fail
+rule-check:
+	ODB_FILE=$(RESULTS)/6_final.odb openroad -exit -no_splash scripts/rule_check.tcl
+
+rule-damage:
+	ODB_FILE=$(RESULTS)/6_final.odb DAMAGED_ODB=build/damaged.odb \
+		openroad -exit -no_splash tests/cases/damage_rules.tcl
 
 # Four-state simulation of both resets on the RTL
 reset-xcheck:

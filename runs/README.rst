@@ -18,3 +18,4 @@ records below give the cause, the fix and the figures of each.
 * ``mutants-2.rst``: bench sequences that catch the last three surviving mutants
 * ``scanflush-1.rst``: the scan shift simulation through every chain, and on broken chains
 * ``cts-2.rst``: the clock tree with clock gates at the leaf level
+* ``rulecheck-1.rst``: the manufacturability rule check and its damaged database

@@ -11,3 +11,4 @@ cts-1,ae1aca1,global route after clock tree,-44.0,-318,+9.1,0,not run,,"clk inse
 mutants-2,367f3f3,RTL coverage and mutants,,,,,,,"lines 99.4%, branches 97.8%, mutants 30 of 30 and 20 of 20 control; new bench sequences for the three survivors of mutants-1"
 scanflush-1,69a5e10,scan shift simulation on the global-routed netlist,,,,,,,"16 chains (15 x 918-919 on clk, 1 x 150 on axi_aclk), 13930 scan flops, all flush; a chain broken at SI or SE fails"
 cts-2,f66dde4,global route after clock tree,+1.0,0,+10.0,0,not run,,"clk 224/251/278 ps at SS, skew 54 ps SS / 51 ps FF; 10351 hold buffers; 75495 cells; clock gates at the leaf level"
+rulecheck-1,402d166,rule check on the global-routed database and a damaged copy,,,,,,,"global route only: trunk wires not yet routed (check fails as it must); 0 reserved-track shapes; 0 of 23305 listed cells without padding; damaged copy raises each count by 1"
