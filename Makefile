@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow report-place cts grt finish views signoff scan-flush scan-break rule-check rule-damage bench early picture reset-xcheck own-checks ci clean
+.PHONY: synth floorplan place ci-flow report-place cts grt finish views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -100,6 +100,10 @@ rule-check:
 rule-damage:
 	ODB_FILE=$(RESULTS)/6_final.odb DAMAGED_ODB=build/damaged.odb \
 		openroad -exit -no_splash tests/cases/damage_rules.tcl
+
+# Insertion delay and skew of both clocks at each corner and mode
+clock-check:
+	scripts/clock_check.sh $(RESULTS)/6_final.odb
 
 # Four-state simulation of both resets on the RTL
 reset-xcheck:

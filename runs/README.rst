@@ -19,3 +19,4 @@ records below give the cause, the fix and the figures of each.
 * ``scanflush-1.rst``: the scan shift simulation through every chain, and on broken chains
 * ``cts-2.rst``: the clock tree with clock gates at the leaf level
 * ``rulecheck-1.rst``: the manufacturability rule check and its damaged database
+* ``clockcheck-1.rst``: the insertion and skew check of both clocks, and its failing inputs
