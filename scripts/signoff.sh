@@ -30,9 +30,16 @@ for file in 6_final.odb 6_final.gds 6_final.v; do
     [ -f "$results/$file" ] || { echo "signoff.sh: FAIL (missing $results/$file)"; exit 1; }
 done
 
-# Run the signoff command, which must give SIGNOFF PASS
+# Run the signoff command, which must give SIGNOFF PASS. With no recorded
+# figures yet there is nothing for its record check to compare, so that
+# first run writes runs/signoff.csv, which is then committed.
+record=()
+if [ ! -f runs/signoff.csv ] || [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+    echo "signoff.sh: the signoff command writes runs/signoff.csv in this run"
+fi
 signoff_run() {
-    signoff run signoff/defect_screen.toml -j "$cores" --out build/signoff/defect_screen
+    signoff run signoff/defect_screen.toml -j "$cores" --out build/signoff/defect_screen "${record[@]}"
     tail -n 1 "$logs/signoff.log" | grep -q "^SIGNOFF PASS"
 }
 check signoff signoff_run
