@@ -127,12 +127,13 @@ proc place_below_port {inst port} {
 }
 
 # Put a clock buffer beside a clock port so that the port's driver sees one
-# short net, and return the net that the buffer drives
+# short net, and return the net that the buffer drives. The net must not
+# share the buffer's name, which a Verilog netlist cannot hold.
 proc port_buffer {port master_name} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port}_root]
-    set output [odb::dbNet_create $block ${port}_root]
+    set output [odb::dbNet_create $block ${port}_buffered]
     $output setSigType CLOCK
     foreach iterm [$net getITerms] {
         $iterm disconnect
