@@ -49,3 +49,11 @@ set_input_delay {*}$axi_outside -max 4000 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 4000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# Bound the reset pins to one shift period and drop their hold checks, as
+# in functional mode, because both resets stay asynchronous at the pins and
+# each meets a two-flop synchronizer first.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports axi_aresetn]
+set_false_path -hold -from [get_ports axi_aresetn]

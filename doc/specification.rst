@@ -717,6 +717,19 @@ segments off M6 and M7, block wires on reserved M7 tracks, and listed cells
 without their padding. Each count must be zero. The check is also run once
 on a damaged database to show that it fails.
 
+A clock net is a leaf when it drives a register or macro clock pin, and a
+trunk otherwise, so the nets that feed the clock gates are trunks. Every
+cell pin is on M1, so the drop from a trunk to a buffer or gate passes the
+lower layers. The pieces of that drop that lie within 0.25 um of a pin of
+their own net are pin-access stubs. They belong to the pin's connection and
+not to the trunk's run, so the check lists them apart and does not count
+them. Fill and decap cells inserted after routing may abut a padded cell,
+because they carry no signal.
+
+The global router keeps trunk nets on M6 and M7, but its incremental routes
+after timing repair do not, so the flow routes every net again once the
+repairs are done.
+
 RTL freeze
 ----------
 

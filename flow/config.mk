@@ -81,6 +81,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(FLOW_DIR)/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Repair setup to 25 ps of slack. The flow's parasitic estimates put the
+# clk tree about 30 ps later than extraction does, which flatters the paths
+# from axi_aclk into clk by as much (run route-1).
+export SETUP_SLACK_MARGIN = 25
+
+# Repair slew and capacitance to 80% of their limits, because the clock
+# gate copies and the scan ports gain their wires after the placement
+# repair (run route-1: 19 pins over at SS)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock trunks on M6 and M7, leaf nets on the signal layers. The global
 # router gives the clock layer range only to clock nets that reach no
 # register, which are the trunks.

@@ -127,7 +127,16 @@ set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set index 0
 foreach entry $ordered {
     lassign $entry port members
-    set previous [port_net "scan_in\[$index\]"]
+
+    # Buffer the scan input beside its pin, so that no flop meets the port
+    set input_buffer [odb::dbInst_create $block $buffer scan_in_buffer_$index]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+    [$input_buffer findITerm A] connect [port_net "scan_in\[$index\]"]
+    [$input_buffer findITerm Y] connect $buffered
+    set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    $input_buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+    $input_buffer setPlacementStatus PLACED
+    set previous $buffered
     set position 0
     foreach inst $members {
         set scan_input [$inst findITerm SI]
