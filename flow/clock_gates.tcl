@@ -163,8 +163,10 @@ proc mean_arrival {pins clock} {
 # Resize the clock gates, one step a round, until the registers behind each
 # come within tolerance of the mean arrival of the ungated registers of its
 # clock. A gate's own delay is the one part of a gated branch that can be
-# moved without touching the tree.
-proc balance_clock_gates {ladder tolerance rounds} {
+# moved without touching the tree. No gate goes below the smallest size that
+# floors gives for its load, which keeps the routed clock pin slew within
+# the limit.
+proc balance_clock_gates {ladder floors tolerance rounds} {
     set db [ord::get_db]
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
@@ -205,10 +207,19 @@ proc balance_clock_gates {ladder tolerance rounds} {
             }
             set offset [expr {$mean - [dict get $targets $port]}]
             set step [lsearch $ladder [[$inst getMaster] getName]]
-            if {$offset > $tolerance && $step >= 0 && $step < [llength $ladder] - 1} {
+            foreach {most name} $floors {
+                if {[llength $loads] <= $most} {
+                    break
+                }
+            }
+            set floor [lsearch $ladder $name]
+            if {$step >= 0 && $step < $floor} {
+                $inst swapMaster [$db findMaster [lindex $ladder $floor]]
+                incr up
+            } elseif {$offset > $tolerance && $step >= 0 && $step < [llength $ladder] - 1} {
                 $inst swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]]
                 incr up
-            } elseif {$offset < -$tolerance && $step > 0} {
+            } elseif {$offset < -$tolerance && $step > $floor} {
                 $inst swapMaster [$db findMaster [lindex $ladder [expr {$step - 1}]]]
                 incr down
             }

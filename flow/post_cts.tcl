@@ -81,8 +81,10 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Bring each gated group to the mean arrival of the free registers
+# The floors keep the routed slew at the registers under 55 ps at TT
+# (route-1: ICGx1 on 16 registers gave 95 ps, ICGx2 on 17 to 24 gave 75).
 balance_clock_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
-    ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} 10 4
+    ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L} 10 4
 estimate_parasitics -placement
 
 # Mean late latency of a clock's registers at the slow corner, in ps
