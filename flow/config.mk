@@ -50,6 +50,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PRE_PDN_TCL = $(FLOW_DIR)/reserved_tracks.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

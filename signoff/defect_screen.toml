@@ -2,6 +2,10 @@ include = "signoff/defect_screen.limits.toml"
 design = "design.json"
 patience = 3
 
+# clk and axi_aclk come from one source, edge-aligned at 2:1, and are
+# timed together
+related_clocks = [["clk", "axi_aclk"]]
+
 [files]
 synth = "build/flow/results/asap7/defect_screen/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/defect_screen/base/6_final.odb"
@@ -45,3 +49,8 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]
 reason = "both resets are asynchronous at their pins and pass a two-flop synchronizer in their own domain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the two low byte address bits are ignored, because every register is one 32-bit word"
