@@ -20,3 +20,4 @@ records below give the cause, the fix and the figures of each.
 * ``cts-2.rst``: the clock tree with clock gates at the leaf level
 * ``rulecheck-1.rst``: the manufacturability rule check and its damaged database
 * ``clockcheck-1.rst``: the insertion and skew check of both clocks, and its failing inputs
+* ``route-1.rst``: the first routed database and the first full sign-off run

@@ -78,7 +78,7 @@ Sign-off
                       u_solver/rec_data[5]; 6 of 29435 endpoints miss
                       hold/shift/SS, TT, FF: -0.020 to -0.026 ns, rst_n to u_core_reset/sync_first
 
-Causes and fixes, all in commit 816bca9 or e7470cc:
+Causes and fixes, in commits e7470cc, 816bca9, 0ff66e2 and c8a4375:
 
 * Names: the port buffers' nets are now ``clk_buffered`` and
   ``axi_aclk_buffered``.
@@ -100,8 +100,35 @@ Causes and fixes, all in commit 816bca9 or e7470cc:
   with a zero minimum delay. Shift mode now bounds both resets as
   asynchronous inputs, as functional mode does.
 
-The checks that stopped on the netlist (equivalence, RTL match, structure,
-crossings, gate simulation of the final netlist, power and IR) have no
-verdict from this run. The flow's own final report gave a static drop of
+The checks that stopped on the netlist were run again on a scratch copy of
+the database in which only the two nets were renamed (``signoff run --only
+power,ir,gatesim,equiv,rtl,structure,crossings -j 4``, outside the
+repository):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  power        4 of 4 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  structure    unread_input: s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+   FAIL  crossings    unlisted/func: 23996 crossings with no [[crossing]] entry:
+                      u_axi_registers.acc_addr[9] (axi_aclk) to u_solver.table_memory.memory.raddr_in[6] (clk) ...
+   figures: power_mw=83.119 (macros 62.56), ir_drop_pct=1.709, ir_drop_mv=11.96
+
+The power and drop are estimates, because 62.6 mW of the 83.1 mW are the
+macro powers of the specification on abstract SRAM models. The two low
+address bits are now listed as unread inputs, since the interface ignores
+them, and the two clocks are listed as related.
+
+The whole run also failed ``drc`` on 12 ``V7.M7.EN.1`` markers at
+y = 165.86 um, at the top ends of twelve M7 straps: the grid generator stops
+an M7 strap at the far edge of the last M8 strap it meets, which leaves 4 nm
+of M7 past the end cut where the rule wants 11 nm. ``flow/post_pdn.tcl`` now
+extends such ends by 20 nm. The clock pin slew check failed at TT on 888 of
+13,930 register clock pins (up to 95 ps against 60 ps), all behind ``ICGx1``
+and ``ICGx2`` gates that the arrival balancing had stepped down, so the
+balancing now keeps a size floor for each load. The flow's own final report gave a static drop of
 2.37% on ``VDD`` and 2.61% on ``VSS`` at SS with its default activity
 (125 mW), which is not the sign-off figure.
