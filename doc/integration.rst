@@ -2,8 +2,8 @@ Integration notes for the defect screening engine
 =================================================
 
 The defect screening engine ``defect_screen`` is delivered as one flat hard
-block for ASAP7, with a core of about 185 x 155 um that holds nine SRAM
-macros. You place one copy for each eight-channel site group, with the
+block for ASAP7, with a die of 203.472 x 169.560 um around a core of
+200.88 x 167.40 um that holds nine SRAM macros. You place one copy for each eight-channel site group, with the
 compare unit on its west side and the test sequencer on its east side. The
 ports and registers are specified in *Interface of the defect screening
 engine*, and the design behind them in *Specification of the defect screening
@@ -139,22 +139,30 @@ functional mode. In shift mode drive it high and run both clocks at 100 MHz.
 Hand-off views
 --------------
 
-The views are built by the Makefile from the signed-off database in a later
-stage. None of them has been built yet.
+``make views`` builds the views from the final database into
+``build/views/``, after the flow has reached it. Each timing model and
+parasitic file comes from a session with only its own corner loaded, and the
+timing models are written from the functional constraints without the port
+drivers, so that your own drivers apply.
 
-============== ============================================== =========
-View           Content                                        Status
-============== ============================================== =========
-GDS            Layout                                         planned
-LEF            Abstract with pins, obstructions and the       planned
-               reserved M7 tracks
-Liberty        Timing model at the slow and fast corners      planned
-Netlist        Verilog gate netlist                           planned
-SPEF           Parasitics at each corner                      planned
-SDC            Constraints of the ``func`` and ``shift``      planned
-               modes
-Pin order      Pins of each edge in order                     planned
-============== ============================================== =========
+======================== ============================================== ==================
+View                     Content                                        File
+======================== ============================================== ==================
+GDS                      Layout                                         ``defect_screen.gds``
+LEF                      Abstract with pins and obstructions            ``defect_screen.lef``
+Liberty                  Timing model at the slow and fast corners      ``defect_screen_slow.lib``,
+                                                                        ``defect_screen_fast.lib``
+Netlist                  Verilog gate netlist without taps and fill     ``defect_screen.v``
+SPEF                     Parasitics (ASAP7 has one set of RC rules)     ``defect_screen_slow.spef``,
+                                                                        ``defect_screen_fast.spef``
+SDC                      Constraints of the ``func`` and ``shift``      ``func.sdc``, ``shift.sdc``
+                         modes
+Pin order                Pins of each edge in order, with layer and     ``defect_screen_pins.txt``
+                         place
+======================== ============================================== ==================
+
+The block is not signed off yet. The runs table says which figures the
+views of each run rest on.
 
 What the sequencer must do
 --------------------------

@@ -27,9 +27,39 @@ write_spef $views/defect_screen_$corner.spef
 write_timing_model -library_name defect_screen_$corner $views/defect_screen_$corner.lib
 puts "views: wrote defect_screen_$corner.lib and .spef"
 
-# Write the abstract and the netlist once, with the slow corner
+# Write the abstract, the netlist and the pin order once, with the slow corner
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/defect_screen.lef
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/defect_screen.v
-    puts "views: wrote defect_screen.lef and defect_screen.v"
+
+    # List the pins of each edge, west and east from south to north, north
+    # and south from west to east
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set sides [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+            south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+        set edge [lindex [lsort -integer -stride 2 -index 1 $sides] 0]
+        set along [expr {$edge in {west east} ? $y : $x}]
+        set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        lappend pins [list $edge $along [$bterm getName] $layer $x $y]
+    }
+    set file [open $views/defect_screen_pins.txt w]
+    puts $file "# edge, order along the edge, port, layer, x and y of the pin centre in um"
+    foreach edge {north east south west} {
+        set order 0
+        foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+            lassign $pin edge along name layer x y
+            puts $file [format "%-5s %4d %-24s %s %9.3f %9.3f" $edge $order $name $layer \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            incr order
+        }
+    }
+    close $file
+    puts "views: wrote defect_screen.lef, defect_screen.v and defect_screen_pins.txt"
 }
