@@ -11,16 +11,17 @@ cores=${SIGNOFF_CORES:-8}
 mkdir -p "$logs"
 failed=()
 
-# Run one check, keep its log and note a failure
+# Run one check, keep its log and leave its status in a file
 check() {
     local name=$1
     shift
     echo "signoff.sh: running $name"
     if "$@" > "$logs/$name.log" 2>&1; then
+        echo passed > "$logs/$name.status"
         echo "signoff.sh: $name passed"
     else
+        echo failed > "$logs/$name.status"
         echo "signoff.sh: $name FAILED (log $logs/$name.log)"
-        failed+=("$name")
     fi
     tail -n 4 "$logs/$name.log" | sed "s/^/  $name: /"
 }
@@ -42,17 +43,28 @@ signoff_run() {
     signoff run signoff/defect_screen.toml -j "$cores" --out build/signoff/defect_screen "${record[@]}"
     tail -n 1 "$logs/signoff.log" | grep -q "^SIGNOFF PASS"
 }
+# Run the checks that the command does not make alongside it, one after
+# another, since each needs only one or two threads
+rm -f "$logs"/*.status
+names=(signoff rule_check clock_check scan_flush slvt_share utilization reset_xcheck)
+(
+    check rule_check env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/rule_check.tcl
+    check clock_check scripts/clock_check.sh "$results/6_final.odb"
+    check scan_flush scripts/scan_flush.sh "$results/6_final.v" "$results/6_final.odb"
+    check slvt_share env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/slvt_share.tcl
+    check utilization env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/utilization.tcl
+    check reset_xcheck scripts/reset_xcheck.sh
+) &
+own=$!
 check signoff signoff_run
+wait $own
 
-# Run the checks that the command does not make
-check rule_check env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/rule_check.tcl
-check clock_check scripts/clock_check.sh "$results/6_final.odb"
-check scan_flush scripts/scan_flush.sh "$results/6_final.v" "$results/6_final.odb"
-check slvt_share env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/slvt_share.tcl
-check utilization env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/utilization.tcl
-check reset_xcheck scripts/reset_xcheck.sh
-
-# Report the outcome
+# Report the outcome. A check without a status file did not finish.
+for name in "${names[@]}"; do
+    if [ "$(cat "$logs/$name.status" 2>/dev/null)" != passed ]; then
+        failed+=("$name")
+    fi
+done
 if [ ${#failed[@]} -eq 0 ]; then
     echo "signoff.sh: every check passed"
     exit 0
