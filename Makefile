@@ -77,12 +77,12 @@ bench:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Small picture of the placed design
+# Small picture of the final layout
 picture:
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=build/placed_boxes.txt \
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_BOXES=build/routed_boxes.txt \
 		openroad -exit -no_splash scripts/layout_boxes.tcl
 	mkdir -p doc/images
-	python3 scripts/layout_picture.py build/placed_boxes.txt doc/images/placed.png 600
+	python3 scripts/layout_picture.py build/routed_boxes.txt doc/images/routed.png 600
 
 # Scan shift simulation through every chain of the final netlist, and the
 # same on a copy with one chain broken, which must fail

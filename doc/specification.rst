@@ -580,11 +580,16 @@ its registers see the same depth as the free registers:
 * Each gate is then resized one step a round, for up to four rounds, until
   the mean arrival of its registers is within 10 ps of the mean arrival of
   the free registers of its clock. Its own delay is the one part of a gated
-  branch that can move without changing the tree.
+  branch that can move without changing the tree. No gate goes below
+  ``ICGx2`` for up to 8 registers, ``ICGx3`` for up to 16 and ``ICGx5`` for
+  more, which keeps the routed slew at the registers' clock pins under the
+  60 ps that sign-off allows at TT.
 * ``axi_aclk`` has 150 registers and a shallow tree, so a chain of ``BUFx4``
   at its port delays it until its mean arrival matches that of ``clk``.
 
-The figures of each run are in the runs table.
+The figures of each run are in the runs table. The constraints set no
+``set_max_transition -clock_path``, so the clock pin slew is held by the
+signoff command's own limit.
 
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
