@@ -1,7 +1,9 @@
 # Global route report
 
-# Route every net again from the start. The incremental routes after the
-# repairs ignore the clock layer range, and left trunk wire on M4 and M5.
+# Route every net again from the start, after the repairs. Note that this
+# does not keep every trunk on M6 and M7: the global router still gives
+# some trunk segments M4 and M5 (run route-2), so the rule check fails on
+# them.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
