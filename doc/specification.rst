@@ -731,9 +731,9 @@ not to the trunk's run, so the check lists them apart and does not count
 them. Fill and decap cells inserted after routing may abut a padded cell,
 because they carry no signal.
 
-The global router keeps trunk nets on M6 and M7, but its incremental routes
-after timing repair do not, so the flow routes every net again once the
-repairs are done.
+The flow gives clock nets the M6 to M7 range for global routing and routes
+every net again once the repairs are done. The global router still gives
+some trunk segments M4 and M5, so the rule is not met yet (run ``route-2``).
 
 RTL freeze
 ----------

@@ -21,3 +21,7 @@ records below give the cause, the fix and the figures of each.
 * ``rulecheck-1.rst``: the manufacturability rule check and its damaged database
 * ``clockcheck-1.rst``: the insertion and skew check of both clocks, and its failing inputs
 * ``route-1.rst``: the first routed database and the first full sign-off run
+* ``route-2.rst``: make signoff from a clean checkout, to GDS and a full verdict
+
+``signoff.csv`` holds the main figures of the last full sign-off run. It is
+written by ``signoff run --record`` and committed as it was generated.
