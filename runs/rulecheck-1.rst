@@ -128,3 +128,20 @@ What was not checked
 
 The 0.25 um stub window is a judgement, and it only sorts the findings.
 Like the flow, the check reads the first M7 track pattern only.
+
+On the final database of ``route-2``
+------------------------------------
+
+The check and the damage test ran again on the final database of
+``route-2`` (``make rule-check``, ``make rule-damage``)::
+
+    damage_rules: count                              before    after
+    damage_rules: trunk segments off M6 and M7         1455     1456
+    damage_rules: shapes on reserved M7 tracks            0        1
+    damage_rules: cells without padding                   0        1
+    damage_rules: PASS (the check fails on the damaged copy and each count grew)
+
+The 1,455 trunk pieces off M6 and M7 on the undamaged database are a real
+miss, listed in ``signoff/pending``. Since this record's first runs, the
+5,123 pin-access stubs are listed apart and not counted, as the
+specification states.

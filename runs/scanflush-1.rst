@@ -104,3 +104,24 @@ the run time by more than half, and every chain still sees about 240 edges.
 Icarus 12 leaves the delayed signals of the kit's timing checks undriven,
 and every flop then stays unknown. The script stops with an error when the
 compile log shows that warning.
+
+On the final netlist of ``route-2``
+-----------------------------------
+
+``make signoff`` ran the flush on the routed ``6_final.v`` with its
+database::
+
+    scan_flush: traced 16 chains, 13930 positions holding 13930 of 13930 scan flops
+    scan_flush: simulating 1902 cycles
+    scan_flush: PASS (all 16 chains, 13930 scan flops)
+
+``tests/cases/scan_break.sh`` on the same netlist tied the SI pin of
+``g_slice[1].u_slice/flags_word[102]`` to 0, and the flush failed on that
+chain alone::
+
+    3      clk    215       68         1     true    none        -        798        0  FAIL (trace broken, wrong bits, delay or parity differs)
+    scan_flush: FAIL (1 of 16 chains failed, 7 structural errors)
+    scan_break: PASS (the flush found the broken chain)
+
+The first netlist of ``route-1`` did not compile, because a port buffer and
+its net shared a name. That was fixed before ``route-2``.
