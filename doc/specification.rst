@@ -610,6 +610,13 @@ the macro clock-to-output is over 200 ps. The tap spends half of the 80 ps
 skew limit, so it is chosen only if the tree leaves that much. The choice is
 made from the figures of the placed design after clock tree synthesis.
 
+As built, the tree leaves no room for the early tap: the skew after routing
+is 69 ps at SS (run ``route-2``). Each macro clock pin has a buffer of its
+own, fed from the net ahead of the nearest leaf buffer, so the macros are
+clocked with their registers, and hold repair adds the buffers instead
+(10,287 hold buffers after global route in ``route-2``, counted with the
+scan paths).
+
 Power grid
 ----------
 
