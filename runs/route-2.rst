@@ -101,7 +101,10 @@ trunks on M6 and M7 (1,455 pieces against 1,458). A global route of this
 run's clock-tree database in a session of its own still gave trunk nets M4
 and M5 guides beyond their pin stacks, while the same route of the
 ``cts-2`` database had kept a sampled trunk on M6 and M7, so the clock layer
-range is not a hard bound in the global router. The miss stays open.
+range is not a hard bound in the global router. Setting
+``set_routing_layers -clock M6-M7`` again in that session gave the same
+guides (one level-5 trunk net: 17 M4 and 12 M5 guides beyond its 14 pin
+stacks). The miss stays open.
 
 Open, each in ``signoff/pending`` with its figure: the setup and hold
 misses, the one slew pin, the VSS drop, and the trunk layers. They call for
