@@ -103,7 +103,7 @@ and M5 guides beyond their pin stacks, while the same route of the
 ``cts-2`` database had kept a sampled trunk on M6 and M7, so the clock layer
 range is not a hard bound in the global router. Setting
 ``set_routing_layers -clock M6-M7`` again in that session gave the same
-guides (one level-5 trunk net: 17 M4 and 12 M5 guides beyond its 14 pin
+guides (one level-5 trunk net: 17 M4 and 3 M5 guides beyond its 14 pin
 stacks). The miss stays open.
 
 Open, each in ``signoff/pending`` with its figure: the setup and hold
