@@ -47,3 +47,26 @@ proc is_register_clock {iterm} {
     }
     return [expr {![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]}]
 }
+
+# Trunk nets: clock nets from the clock ports that reach no register or
+# macro clock pin
+proc trunk_nets {block ports} {
+    set trunks {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [lindex [clock_root $net] 0] ni $ports} {
+            continue
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]
+                && ([is_register_clock $iterm] || [[[$iterm getInst] getMaster] isBlock])} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
