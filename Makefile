@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow report-place cts grt finish views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck own-checks ci clean
+.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -64,6 +64,11 @@ signoff: views
 ci-flow:
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+		CHECK_ODB=3_3_place_gp.odb
+
+# The same check with one scan flop's SI cut after stitching, which must fail
+chain-break:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/chain_break.tcl RUN_LOG_NAME_STEM=3_check_chain_break \
 		CHECK_ODB=3_3_place_gp.odb
 
 # Testbench, coverage and mutants on the RTL

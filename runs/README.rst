@@ -22,6 +22,7 @@ records below give the cause, the fix and the figures of each.
 * ``clockcheck-1.rst``: the insertion and skew check of both clocks, and its failing inputs
 * ``route-1.rst``: the first routed database and the first full sign-off run
 * ``route-2.rst``: make signoff from a clean checkout, to GDS and a full verdict
+* ``floorplan-chains-1.rst``: the scan chains in the CI floorplan check, and a broken chain
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated.

@@ -317,6 +317,241 @@ foreach log [lsort [glob -nocomplain $::env(LOG_DIR)/\[1-6\]_*.log]] {
 judge [expr {![llength $findings]}] "flow logs" \
     [expr {[llength $findings] ? [join [lrange [lsort -unique $findings] 0 9] "; "] : "no unmatched constraint, error or unconstrained endpoint"}]
 
+# Require a scan flop in every register, shifted from scan_en
+source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
+set scan_flops {}
+set plain {}
+set off_enable 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set clock_pin [$inst findITerm CLK]
+    if {[$master isBlock] || $clock_pin eq "NULL" || ![is_register_clock $clock_pin]} {
+        continue
+    }
+    if {[string match SDFH* [$master getName]]} {
+        lappend scan_flops $inst
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || [lindex [clock_root $enable] 0] ne "scan_en"} {
+            incr off_enable
+        }
+    } else {
+        lappend plain "[$inst getName] ([$master getName])"
+    }
+}
+judge [expr {[llength $scan_flops] && ![llength $plain] && !$off_enable}] "scan flops" \
+    "[llength $scan_flops] scan flops, $off_enable SE pins off scan_en, [llength $plain] other registers[expr {[llength $plain] ? ": [join [lrange $plain 0 4] {; }]" : ""}]"
+
+# Stitch the chains in memory with the flow's own hook, called as the resize
+# step calls it. Its chain list goes to a folder of this check, so that the
+# report of the flow's stitch is never overwritten.
+set hook [expr {[info exists ::env(PRE_RESIZE_TCL)] ? $::env(PRE_RESIZE_TCL) : ""}]
+set flow_reports $::env(REPORTS_DIR)
+set ::env(REPORTS_DIR) $flow_reports/check_floorplan
+file mkdir $::env(REPORTS_DIR)
+puts "check_floorplan: stitching the scan chains in memory with PRE_RESIZE_TCL [file tail $hook]"
+set stitch_start [clock milliseconds]
+if {$hook eq "" || ![file exists $hook]} {
+    set stitched 0
+    set stitch_error "PRE_RESIZE_TCL names no file"
+} else {
+    set stitched [expr {![catch {source_step_tcl PRE RESIZE} stitch_error]}]
+}
+set ::env(REPORTS_DIR) $flow_reports
+judge $stitched "scan chains stitched" [expr {$stitched \
+    ? [format "%s in %.1f s, the database is not written" [file tail $hook] [expr {([clock milliseconds] - $stitch_start) / 1000.0}]] \
+    : "[file tail $hook]: $stitch_error"}]
+
+# Trace each chain back from scan_out through QN to SI, and through buffers
+# and inverters, to its scan_in
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend found $iterm
+        }
+    }
+    if {[llength $found] != 1} {
+        return [list drivers [llength $found]]
+    }
+    set iterm [lindex $found 0]
+    return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+}
+
+set ports [dict create scan_in 0 scan_out 0]
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(scan_in|scan_out)\[\d+\]$} [$bterm getName] -> bus]} {
+        dict incr ports $bus
+    }
+}
+set chains {}
+set visits [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    set input "scan_out\[$chain\]"
+    set members {}
+    set inversions 0
+    set problem ""
+    set visited [dict create]
+    while {1} {
+        if {$net eq "NULL"} {
+            set problem "meets an open $input"
+            break
+        }
+        lassign [driver_of $net] source pin
+        if {$source eq "port"} {
+            if {$pin ne "scan_in\[$chain\]"} {
+                set problem "reaches port $pin"
+            }
+            break
+        }
+        if {$source eq "drivers"} {
+            set problem "net [$net getName] has $pin drivers"
+            break
+        }
+        if {[dict exists $visited $source]} {
+            set problem "loops at [$source getName]"
+            break
+        }
+        dict set visited $source 1
+        set master [[$source getMaster] getName]
+        if {[string match SDFH* $master] && $pin eq "QN"} {
+            lappend members $source
+            dict incr visits $source
+            incr inversions
+            set input_pin SI
+        } elseif {[regexp {^(BUF|HB[0-9])} $master] && $pin eq "Y"} {
+            set input_pin A
+        } elseif {[regexp {^(INV|CKINV)} $master] && $pin eq "Y"} {
+            incr inversions
+            set input_pin A
+        } else {
+            set problem "passes $master [$source getName] pin $pin"
+            break
+        }
+        set input "$input_pin of [$source getName]"
+        set iterm [$source findITerm $input_pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+
+    # Note the clock ports of the chain
+    set members [lreverse $members]
+    set clocks [lsort -unique [lmap inst $members { lindex [clock_root [[$inst findITerm CLK] getNet]] 0 }]]
+    lappend chains [dict create members $members inversions $inversions problem $problem clocks $clocks]
+    puts [format "check_floorplan: chain %2d %-8s %4d flops, %d inversions%s" $chain [join $clocks /] \
+        [llength $members] $inversions [expr {$problem eq "" ? "" : ", $problem"}]]
+}
+
+# Count the whole chains
+set broken {}
+set index 0
+foreach chain $chains {
+    if {[dict get $chain problem] ne ""} {
+        lappend broken "chain $index [dict get $chain problem]"
+    }
+    incr index
+}
+judge [expr {[dict get $ports scan_in] == 16 && [dict get $ports scan_out] == 16 && ![llength $broken]}] "16 scan chains" \
+    "[dict get $ports scan_in] scan_in and [dict get $ports scan_out] scan_out ports, [expr {16 - [llength $broken]}] chains from scan_in to scan_out[expr {[llength $broken] ? ", [join $broken {; }]" : ""}]"
+
+# Compare the chain lengths within each clock domain
+set lengths [lmap chain $chains { llength [dict get $chain members] }]
+set by_domain [dict create]
+foreach chain $chains {
+    if {[dict get $chain problem] eq "" && [llength [dict get $chain clocks]] == 1} {
+        dict lappend by_domain [dict get $chain clocks] [llength [dict get $chain members]]
+    }
+}
+set balanced [expr {[lindex [lsort -integer $lengths] 0] > 0}]
+set spread {}
+dict for {port counts} $by_domain {
+    set counts [lsort -integer $counts]
+    if {[lindex $counts end] - [lindex $counts 0] > 1} {
+        set balanced 0
+    }
+    lappend spread "$port [lindex $counts 0] to [lindex $counts end] in [llength $counts]"
+}
+judge $balanced "scan chain lengths" \
+    "min [lindex [lsort -integer $lengths] 0], max [lindex [lsort -integer $lengths] end] flops; [join $spread {, }]"
+
+# Hold each chain to one clock domain
+set mixed {}
+set index 0
+foreach chain $chains {
+    set clocks [dict get $chain clocks]
+    if {[llength $clocks] != 1 || $clocks ni {clk axi_aclk}} {
+        lappend mixed "chain $index on [expr {[llength $clocks] ? [join $clocks /] : "no clock"}]"
+    }
+    incr index
+}
+judge [expr {![llength $mixed]}] "one clock domain per chain" \
+    [expr {[llength $mixed] ? [join $mixed "; "] : "[llength $chains] chains, each on clk or axi_aclk alone"}]
+
+# Count the chains through each scan flop
+set missing 0
+set repeated 0
+foreach inst $scan_flops {
+    set count [expr {[dict exists $visits $inst] ? [dict get $visits $inst] : 0}]
+    if {$count == 0} {
+        incr missing
+    } elseif {$count > 1} {
+        incr repeated
+    }
+}
+set on_chains [expr {[llength $scan_flops] - $missing - $repeated}]
+judge [expr {[llength $scan_flops] && !$missing && !$repeated && [dict size $visits] == [llength $scan_flops]}] \
+    "every scan flop on one chain" \
+    "$on_chains of [llength $scan_flops] on one chain, $missing on none, $repeated on several, [dict size $visits] traced"
+
+# Keep the chain ends off the synchronizers' first stages, by the stitcher's
+# own rule. A rule that matches no flop fails, because it would pass unseen.
+set first_stages {}
+if {[llength [info procs is_first_stage]]} {
+    set recognized 0
+    foreach inst $scan_flops {
+        incr recognized [is_first_stage $inst]
+    }
+    set index 0
+    foreach chain $chains {
+        set last [lindex [dict get $chain members] end]
+        if {$last ne "" && [is_first_stage $last]} {
+            lappend first_stages "chain $index ends on [$last getName]"
+        }
+        incr index
+    }
+    if {!$recognized} {
+        lappend first_stages "is_first_stage matches no scan flop"
+    }
+    set ends_figure [expr {[llength $first_stages] ? [join $first_stages "; "] \
+        : "none of the $recognized first stages ends a chain"}]
+} else {
+    lappend first_stages "no is_first_stage"
+    set ends_figure "the stitcher defined no is_first_stage"
+}
+judge [expr {![llength $first_stages]}] "chain ends off synchronizers" $ends_figure
+
+# Count the inversions from scan_in to scan_out, which must be even
+set odd {}
+set inverters 0
+set index 0
+foreach chain $chains {
+    if {[dict get $chain problem] eq ""} {
+        if {[dict get $chain inversions] % 2} {
+            lappend odd "chain $index"
+        }
+        incr inverters [expr {[dict get $chain inversions] - [llength [dict get $chain members]]}]
+    }
+    incr index
+}
+judge [expr {![llength $odd] && ![llength $broken]}] "chain parity" \
+    [expr {[llength $odd] ? "[join $odd {, }] inverted" \
+        : "[expr {16 - [llength $broken]}] traced chains pass data uninverted, $inverters inverters[expr {[llength $broken] ? ", [llength $broken] not traced" : ""}]"}]
+
 if {$failures} {
     puts "check_floorplan: $failures checks failed"
     exit 1
