@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck own-checks ci clean
+.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -113,6 +113,11 @@ clock-check:
 # Four-state simulation of both resets on the RTL
 reset-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
+
+# The same stimulus from random register and memory values with several
+# seeds, failing on any control output that depends on the seed
+reset-random:
+	FLOW_HOME=$(FLOW_HOME) scripts/reset_random.sh
 
 # Own checks on the placed database: SLVT share and utilization
 PLACED_ODB = $(RESULTS)/3_place.odb

@@ -23,6 +23,7 @@ records below give the cause, the fix and the figures of each.
 * ``route-1.rst``: the first routed database and the first full sign-off run
 * ``route-2.rst``: make signoff from a clean checkout, to GDS and a full verdict
 * ``floorplan-chains-1.rst``: the scan chains in the CI floorplan check, and a broken chain
+* ``reset-random-1.rst``: the reset check from random start states, and two deleted resets
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated.

@@ -16,3 +16,4 @@ clockcheck-1,a3d0c46,clock check on global-routed databases,,,,,,,"cts-1 tree fa
 route-1,285b7dc,signoff (first full run),-25.6,-90.3,-26.2 (shift),0,12 (V7.M7.EN.1),11022,"routed clean (0 router violations), clk 197/220/246 ps skew 48.5 ps at SS; netlist name clash stopped 7 checks; slew, port buffer, trunk layers, crossings listed; IR 1.71% (estimate) on a renamed copy"
 route-2,7cadc14,signoff (make signoff from a clean checkout),-12.1,-136.8,-0.15,0,0,11024,"SIGNOFF FAIL: 25 passed, failed ir (VSS 2.0006%), slack, electrical (1 pin); clk 202/232/271 ps skew 69.2 ps at SS; rule check trunks 1455 pieces off M6/M7; scan flush pass; 75272 cells"
 floorplan-chains-1,a0f0a9f,floorplan check on the globally placed database,,,,,,,"16 chains stitched in memory and traced: 13930 flops, 150 to 919 a chain, one domain each, parity even; a cut SI fails 3 checks; 13 s added"
+reset-random-1,96022dc,reset check from random start states (Verilator),,,,,,,"16 seeds, 9 control outputs over 427 cycles after reset agree; deleting the AXI state reset (which the four-state check misses) or the record queue count reset fails it; 29 s"

@@ -1,0 +1,158 @@
+#!/usr/bin/env bash
+# Random-start reset check on the RTL
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+work=${RESET_RANDOM_DIR:-$root/build/reset_random}
+seeds=${RESET_RANDOM_SEEDS:-16}
+run_limit=${RESET_RANDOM_SECONDS:-30}
+start_time=$SECONDS
+
+fail() {
+    echo "reset_random: FAIL ($1)"
+    exit 1
+}
+
+[ "$seeds" -ge 4 ] 2> /dev/null || fail "RESET_RANDOM_SEEDS must be 4 or more, not $seeds"
+mkdir -p "$work"
+cd "$root"
+
+# Collect the sources
+for tool in verilator python3 timeout; do
+    command -v "$tool" > /dev/null || fail "$tool not found"
+done
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+[ "${#rtl[@]}" -gt 0 ] || fail "no RTL files in design.json"
+models=()
+for macro in fakeram_256x64 fakeram_256x128; do
+    models+=("$flow_home/platforms/asap7/verilog/$macro.v")
+done
+for file in "${rtl[@]}" "${models[@]}" tb/models/fakeregfile_128x64.v scripts/icg_model.v \
+    scripts/reset_xcheck.sv scripts/reset_random.sv; do
+    [ -f "$file" ] || fail "missing $file"
+done
+
+# Waive only the latch of the clock gate model and the SRAM specify blocks,
+# so that any other warning stops the build
+cat > "$work/waivers.vlt" << 'EOF'
+`verilator_config
+lint_off -rule LATCH -file "*/icg_model.v"
+lint_off -rule SPECIFYIGN -file "*/fakeram_*.v"
+EOF
+
+# Build with every register and memory bit left to the run's seed
+echo "reset_random: building ${#rtl[@]} RTL files with $(verilator --version)"
+rm -rf "$work/obj"
+if ! verilator --binary --timing -j 2 --timescale 1ps/1ps \
+    --x-initial unique --x-assign unique \
+    --top-module reset_random --Mdir "$work/obj" -o reset_random \
+    "$work/waivers.vlt" "${rtl[@]}" "${models[@]}" tb/models/fakeregfile_128x64.v \
+    scripts/icg_model.v scripts/reset_xcheck.sv scripts/reset_random.sv \
+    > "$work/build.log" 2>&1; then
+    grep -E '%(Error|Warning)' "$work/build.log" | head -n 20 || tail -n 20 "$work/build.log"
+    fail "build, see $work/build.log"
+fi
+echo "reset_random: built in $((SECONDS - start_time)) s, log in $work/build.log"
+
+# Run each seed
+echo "reset_random: running seeds 1 to $seeds on the stimulus of reset_xcheck.sv (both resets at their minimum length, quiet inputs, one ID read)"
+failed_runs=0
+for seed in $(seq 1 "$seeds"); do
+    trace=$work/trace_$seed.txt
+    log=$work/run_$seed.log
+    rm -f "$trace"
+    status=0
+    timeout "$run_limit" "$work/obj/reset_random" +verilator+rand+reset+2 +verilator+seed+"$seed" \
+        +trace="$trace" > "$log" 2>&1 || status=$?
+    cycles=$(grep -vc '^#' "$trace" 2> /dev/null || true)
+    if [ "$status" -eq 124 ]; then
+        echo "reset_random: seed $seed ran past $run_limit s"
+        failed_runs=$((failed_runs + 1))
+    elif [ "$status" -ne 0 ] || ! grep -q '^reset_xcheck: PASS' "$log"; then
+        echo "reset_random: seed $seed failed (exit status $status, $cycles cycles recorded, log $log)"
+        grep -m 1 'reset_xcheck: error\|%Error' "$log" | sed 's/^/  /' || true
+        failed_runs=$((failed_runs + 1))
+    else
+        echo "reset_random: seed $seed completed, $cycles cycles recorded"
+    fi
+done
+
+# Compare the traces
+echo "reset_random: comparing page_count_valid, rec_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,"
+echo "reset_random: s_axi_arready, s_axi_rvalid, s_axi_bresp and s_axi_rresp in every clk cycle from the"
+echo "reset_random: first edge after both resets are released. Data outputs are not compared, because"
+echo "reset_random: memory contents and data registers are not reset."
+compare_status=0
+python3 - "$work" "$seeds" << 'EOF' || compare_status=$?
+import os
+import sys
+
+work, seeds = sys.argv[1], int(sys.argv[2])
+names = ["page_count_valid", "rec_valid", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
+         "s_axi_arready", "s_axi_rvalid", "s_axi_bresp", "s_axi_rresp"]
+
+# Read each trace and the unreset data seen at its start
+traces = {}
+starts = {}
+for seed in range(1, seeds + 1):
+    path = os.path.join(work, f"trace_{seed}.txt")
+    if not os.path.exists(path):
+        print(f"reset_random: seed {seed} left no trace")
+        sys.exit(2)
+    rows = {}
+    for line in open(path):
+        fields = line.split()
+        if line.startswith("# start"):
+            starts[seed] = " ".join(fields[2:])
+        elif fields and not line.startswith("#"):
+            rows[int(fields[0])] = fields[1:]
+    if not rows:
+        print(f"reset_random: seed {seed} recorded no cycles")
+        sys.exit(2)
+    traces[seed] = rows
+
+# Fail unless the seeds really gave different starting values
+if len(set(starts.values())) < len(traces) or len(starts) < len(traces):
+    print("reset_random: the seeds did not give distinct start values of s_axi_rdata and rec_data, so the random start is not working")
+    sys.exit(2)
+
+reference = 1
+differing = 0
+compared = 0
+for seed in sorted(traces):
+    if seed == reference:
+        continue
+    first = None
+    for edge in sorted(set(traces[reference]) & set(traces[seed])):
+        compared += 1
+        if traces[reference][edge] != traces[seed][edge] and first is None:
+            first = edge
+    if first is not None:
+        ours, theirs = traces[reference][first], traces[seed][first]
+        outputs = ", ".join(f"{name} {b} where seed {reference} has {a}"
+                            for name, a, b in zip(names, ours, theirs) if a != b)
+        print(f"reset_random: seed {seed} differs from seed {reference} at clk edge {first}: {outputs}")
+    if len(traces[seed]) != len(traces[reference]):
+        print(f"reset_random: seed {seed} recorded {len(traces[seed])} cycles, seed {reference} {len(traces[reference])}")
+    if first is not None or len(traces[seed]) != len(traces[reference]):
+        differing += 1
+
+print(f"reset_random: {len(traces)} traces, {compared} cycle pairs compared, {differing} seeds differ from seed {reference}")
+sys.exit(1 if differing else 0)
+EOF
+
+# Report
+elapsed=$((SECONDS - start_time))
+reasons=()
+[ "$failed_runs" -eq 0 ] || reasons+=("$failed_runs of $seeds runs failed")
+case $compare_status in
+    0) ;;
+    1) reasons+=("control outputs depend on the random start") ;;
+    *) reasons+=("traces could not be compared") ;;
+esac
+if [ "${#reasons[@]}" -ne 0 ]; then
+    fail "$(printf '%s, ' "${reasons[@]}")$elapsed s"
+fi
+echo "reset_random: PASS ($seeds seeds agree in every compared cycle, $elapsed s)"
