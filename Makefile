@@ -10,13 +10,18 @@ WORK_HOME = build/flow
 # driver of the constraints.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(FLOW_VARIANT)
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci clean
+# The ECO round writes a variant of its own, which holds the final layout
+ECO_VARIANT ?= eco
+ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
+FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
+
+.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci clean
 
 synth:
 	$(ORFS) synth
@@ -42,23 +47,45 @@ grt:
 finish:
 	$(ORFS) finish
 
+# ECO round on the routed database with extracted parasitics, then the final
+# report of the ECO variant. A second round starts from that report when the
+# first leaves a miss, because the nets it changed were repaired on
+# estimates. The rounds run again only when the routed database or the
+# script changes.
+eco: finish
+	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl
+	rm -f $@
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_1 \
+		ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
+	$(ORFS_ECO) do-6_report
+	if [ -s $(FINAL)/6_eco_left.txt ]; then \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
+			ECO_INPUT=$(CURDIR)/$(FINAL)/6_final.odb && \
+		cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc && \
+		$(ORFS_ECO) do-6_report; \
+	fi
+	$(ORFS_ECO) do-gds
+
 # Hand-off views: abstract, timing model and parasitics of each corner,
 # netlist, GDS and constraints. Each corner runs in a session of its own,
 # because with both loaded the fast model gets the slow delays.
 VIEWS_DIR = build/views
 
-views: finish
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_slow \
+views: eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_slow \
 		CORNERS=slow VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_fast \
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=6_views_fast \
 		CORNERS=fast VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/defect_screen.gds
+	cp $(FINAL)/6_final.gds $(VIEWS_DIR)/defect_screen.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 
 # Full build from the RTL to GDS, then the signoff command and the own
 # checks of the final layout. Fails unless every one passes.
 signoff: views
-	RESULTS=$(RESULTS) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
+	RESULTS=$(FINAL) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
 # Global placement, then the floorplan and constraint checks on its database
 ci-flow:
@@ -84,7 +111,7 @@ early:
 
 # Small picture of the final layout
 picture:
-	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_BOXES=build/routed_boxes.txt \
+	PICTURE_ODB=$(FINAL)/6_final.odb PICTURE_BOXES=build/routed_boxes.txt \
 		openroad -exit -no_splash scripts/layout_boxes.tcl
 	mkdir -p doc/images
 	python3 scripts/layout_picture.py build/routed_boxes.txt doc/images/routed.png 600
@@ -92,23 +119,23 @@ picture:
 # Scan shift simulation through every chain of the final netlist, and the
 # same on a copy with one chain broken, which must fail
 scan-flush:
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(FINAL)/6_final.v $(FINAL)/6_final.odb
 
 scan-break:
-	FLOW_HOME=$(FLOW_HOME) tests/cases/scan_break.sh $(RESULTS)/6_final.v
+	FLOW_HOME=$(FLOW_HOME) tests/cases/scan_break.sh $(FINAL)/6_final.v
 
 # Manufacturability rule check of the final database, and the same on a
 # damaged copy, which must fail
 rule-check:
-	ODB_FILE=$(RESULTS)/6_final.odb openroad -exit -no_splash scripts/rule_check.tcl
+	ODB_FILE=$(FINAL)/6_final.odb openroad -exit -no_splash scripts/rule_check.tcl
 
 rule-damage:
-	ODB_FILE=$(RESULTS)/6_final.odb DAMAGED_ODB=build/damaged.odb \
+	ODB_FILE=$(FINAL)/6_final.odb DAMAGED_ODB=build/damaged.odb \
 		openroad -exit -no_splash tests/cases/damage_rules.tcl
 
 # Insertion delay and skew of both clocks at each corner and mode
 clock-check:
-	scripts/clock_check.sh $(RESULTS)/6_final.odb
+	scripts/clock_check.sh $(FINAL)/6_final.odb
 
 # Four-state simulation of both resets on the RTL
 reset-xcheck:
@@ -131,7 +158,8 @@ own-checks: reset-xcheck
 ci: reset-xcheck bench ci-flow early
 
 clean:
-	rm -rf $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT) \
-		$(WORK_HOME)/logs/asap7/defect_screen/$(FLOW_VARIANT) \
-		$(WORK_HOME)/reports/asap7/defect_screen/$(FLOW_VARIANT) \
-		$(WORK_HOME)/objects/asap7/defect_screen/$(FLOW_VARIANT)
+	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT), \
+		$(WORK_HOME)/results/asap7/defect_screen/$(variant) \
+		$(WORK_HOME)/logs/asap7/defect_screen/$(variant) \
+		$(WORK_HOME)/reports/asap7/defect_screen/$(variant) \
+		$(WORK_HOME)/objects/asap7/defect_screen/$(variant))

@@ -5,7 +5,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-results=${RESULTS:-build/flow/results/asap7/defect_screen/base}
+results=${RESULTS:-build/flow/results/asap7/defect_screen/eco}
 logs=build/signoff_logs
 cores=${SIGNOFF_CORES:-8}
 mkdir -p "$logs"
@@ -46,7 +46,7 @@ signoff_run() {
 # Run the checks that the command does not make alongside it, one after
 # another, since each needs only one or two threads
 rm -f "$logs"/*.status
-names=(signoff rule_check clock_check scan_flush slvt_share utilization reset_xcheck)
+names=(signoff rule_check clock_check scan_flush slvt_share utilization reset_xcheck reset_random)
 (
     check rule_check env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/rule_check.tcl
     check clock_check scripts/clock_check.sh "$results/6_final.odb"
@@ -54,6 +54,7 @@ names=(signoff rule_check clock_check scan_flush slvt_share utilization reset_xc
     check slvt_share env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/slvt_share.tcl
     check utilization env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/utilization.tcl
     check reset_xcheck scripts/reset_xcheck.sh
+    check reset_random scripts/reset_random.sh
 ) &
 own=$!
 check signoff signoff_run

@@ -8,8 +8,8 @@ related_clocks = [["clk", "axi_aclk"]]
 
 [files]
 synth = "build/flow/results/asap7/defect_screen/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/defect_screen/base/6_final.odb"
-gds = "build/flow/results/asap7/defect_screen/base/6_final.gds"
+odb = "build/flow/results/asap7/defect_screen/eco/6_final.odb"
+gds = "build/flow/results/asap7/defect_screen/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
