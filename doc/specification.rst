@@ -624,8 +624,8 @@ Power grid
 Layer      Direction  Use
 ========== ========== ==========================================================
 M1, M2     rows       Rails of the standard cell rows
-M5         vertical   Straps over the core, and over each macro to meet its M4
-                      rails
+M5         vertical   Straps over the core, a pair every 2.7 um, and over each
+                      macro to meet its M4 rails
 M6         horizontal Straps
 M7         vertical   Straps at minimum width on free tracks, never on a
                       reserved track
@@ -647,7 +647,8 @@ models, and every power and IR figure that rests on them is an estimate too.
 The power of the logic comes from the activity of the testbench's workload
 run. The block is one flat level, so the 2% is not shared out between levels
 inside it. The drop in the chip grid above the M9 pins is outside this
-budget.
+budget. On the final layout of run ``route-3`` the worst drop is 1.70% on
+``VDD`` and 1.58% on ``VSS``, both at the register file (estimates).
 
 Scan test
 ---------
@@ -703,6 +704,16 @@ slack no lower than -50 ps), with scan flops, clock gates, OCV and
 uncertainty in. At most 28% of the cells may be SLVT, and LVT is the primary
 flavour.
 
+The flow repairs setup to 25 ps and hold to 10 ps of slack on its own
+parasitic estimates, which missed some routed paths by up to 37 ps (run
+``route-2``). So the routed database then goes through one ECO round
+(``flow/eco.tcl``). It reads the parasitics that the final report extracted
+from the routed wires, repairs slew and capacitance to 5% under their
+limits, setup to 10 ps and hold to 5 ps, legalizes only the new and resized
+cells, and routes only the changed nets again. A second round runs when the
+first leaves a miss. In run ``route-3`` one round added 11 cells and
+resized 6, and cleared 36 slew misses at SS and 38 at FF.
+
 The block is hardened as one flat level, with no hardened partition inside
 it. Flat timing across a hierarchy therefore does not apply, and every path
 is timed by the block's own sign-off.
@@ -739,8 +750,14 @@ them. Fill and decap cells inserted after routing may abut a padded cell,
 because they carry no signal.
 
 The flow gives clock nets the M6 to M7 range for global routing and routes
-every net again once the repairs are done. The global router still gives
-some trunk segments M4 and M5, so the rule is not met yet (run ``route-2``).
+every net again once the repairs are done. The global router treats that
+range as a preference and still gives some trunk segments M4 and M5 (run
+``route-2``, up to 27.6 um on M5). So after the last global route every
+trunk guide on M2 to M5 is moved to M6 or M7 by its direction, and each via
+stack of a trunk is carried up to M7, which the detailed router then
+follows. The guides cannot hold the wire inside a pin's own global routing
+cell (0.57 um square), where the stack down to the pin may still jog on the
+lower layers.
 
 RTL freeze
 ----------

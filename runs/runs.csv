@@ -17,3 +17,5 @@ route-1,285b7dc,signoff (first full run),-25.6,-90.3,-26.2 (shift),0,12 (V7.M7.E
 route-2,7cadc14,signoff (make signoff from a clean checkout),-12.1,-136.8,-0.15,0,0,11024,"SIGNOFF FAIL: 25 passed, failed ir (VSS 2.0006%), slack, electrical (1 pin); clk 202/232/271 ps skew 69.2 ps at SS; rule check trunks 1455 pieces off M6/M7; scan flush pass; 75272 cells"
 floorplan-chains-1,a0f0a9f,floorplan check on the globally placed database,,,,,,,"16 chains stitched in memory and traced: 13930 flops, 150 to 919 a chain, one domain each, parity even; a cut SI fails 3 checks; 13 s added"
 reset-random-1,96022dc,reset check from random start states (Verilator),,,,,,,"16 seeds, 9 control outputs over 427 cycles after reset agree; deleting the AXI state reset (which the four-state check misses) or the record queue count reset fails it; 29 s"
+route-3-base,a0f0a9f,signoff before the ECO round,+2.09,0,+2.20,0,0,11031,"SIGNOFF FAIL: slew 36 pins at SS and 38 at FF over 320 ps; setup, hold and IR pass, so their pending rows were removed; IR 1.70% VDD, 1.58% VSS; trunk pieces 1429, longest 7.9 um"
+route-3,cfc1d97,signoff after the ECO round (make eco; make signoff),+4.43,0,+4.95,0,0,11033,"SIGNOFF PASS (29 passed); make signoff fails on the own rule check: 1441 trunk pieces off M6/M7; ECO added 11 cells, resized 6, routed 39 nets again with 0 violations; clk 203/233/273 ps skew 69.7 ps at SS"
