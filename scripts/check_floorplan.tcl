@@ -361,27 +361,8 @@ judge $stitched "scan chains stitched" [expr {$stitched \
     ? [format "%s in %.1f s, the database is not written" [file tail $hook] [expr {([clock milliseconds] - $stitch_start) / 1000.0}]] \
     : "[file tail $hook]: $stitch_error"}]
 
-# Trace each chain back from scan_out through QN to SI, and through buffers
-# and inverters, to its scan_in
-proc driver_of {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return [list port [$bterm getName]]
-        }
-    }
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend found $iterm
-        }
-    }
-    if {[llength $found] != 1} {
-        return [list drivers [llength $found]]
-    }
-    set iterm [lindex $found 0]
-    return [list [$iterm getInst] [[$iterm getMTerm] getName]]
-}
-
+# Trace each chain from scan_out to scan_in
+source $::env(PROJECT_ROOT)/scripts/scan_trace.tcl
 set ports [dict create scan_in 0 scan_out 0]
 foreach bterm [$block getBTerms] {
     if {[regexp {^(scan_in|scan_out)\[\d+\]$} [$bterm getName] -> bus]} {
@@ -391,56 +372,12 @@ foreach bterm [$block getBTerms] {
 set chains {}
 set visits [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
-    set bterm [$block findBTerm "scan_out\[$chain\]"]
-    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    set input "scan_out\[$chain\]"
-    set members {}
-    set inversions 0
-    set problem ""
-    set visited [dict create]
-    while {1} {
-        if {$net eq "NULL"} {
-            set problem "meets an open $input"
-            break
-        }
-        lassign [driver_of $net] source pin
-        if {$source eq "port"} {
-            if {$pin ne "scan_in\[$chain\]"} {
-                set problem "reaches port $pin"
-            }
-            break
-        }
-        if {$source eq "drivers"} {
-            set problem "net [$net getName] has $pin drivers"
-            break
-        }
-        if {[dict exists $visited $source]} {
-            set problem "loops at [$source getName]"
-            break
-        }
-        dict set visited $source 1
-        set master [[$source getMaster] getName]
-        if {[string match SDFH* $master] && $pin eq "QN"} {
-            lappend members $source
-            dict incr visits $source
-            incr inversions
-            set input_pin SI
-        } elseif {[regexp {^(BUF|HB[0-9])} $master] && $pin eq "Y"} {
-            set input_pin A
-        } elseif {[regexp {^(INV|CKINV)} $master] && $pin eq "Y"} {
-            incr inversions
-            set input_pin A
-        } else {
-            set problem "passes $master [$source getName] pin $pin"
-            break
-        }
-        set input "$input_pin of [$source getName]"
-        set iterm [$source findITerm $input_pin]
-        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    lassign [trace_chain $block $chain] members inversions problem
+    foreach inst $members {
+        dict incr visits $inst
     }
 
     # Note the clock ports of the chain
-    set members [lreverse $members]
     set clocks [lsort -unique [lmap inst $members { lindex [clock_root [[$inst findITerm CLK] getNet]] 0 }]]
     lappend chains [dict create members $members inversions $inversions problem $problem clocks $clocks]
     puts [format "check_floorplan: chain %2d %-8s %4d flops, %d inversions%s" $chain [join $clocks /] \
