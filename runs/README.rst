@@ -25,6 +25,7 @@ records below give the cause, the fix and the figures of each.
 * ``floorplan-chains-1.rst``: the scan chains in the CI floorplan check, and a broken chain
 * ``reset-random-1.rst``: the reset check from random start states, and two deleted resets
 * ``route-3.rst``: the halved M5 strap pitch, the lifted trunk guides and the ECO round
+* ``route-4.rst``: one make signoff from a clean checkout, which repeats route-3
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated.
