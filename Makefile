@@ -10,7 +10,8 @@ WORK_HOME = build/flow
 # driver of the constraints.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+# The flow's stages must run one at a time, also under make -j
+ORFS_ARGS = -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(FLOW_VARIANT)
 
@@ -21,7 +22,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci clean
+.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout clean
 
 synth:
 	$(ORFS) synth
@@ -154,8 +155,13 @@ own-checks: reset-xcheck
 	ODB_FILE=$(PLACED_ODB) openroad -exit -no_splash scripts/slvt_share.tcl
 	ODB_FILE=$(PLACED_ODB) openroad -exit -no_splash scripts/utilization.tcl
 
-# Continuous integration: RTL checks, then the flow through global placement
-ci: reset-xcheck bench ci-flow early
+# Continuous integration: the RTL checks run beside the flow through global
+# placement, and the early sign-off run then reads its database
+ci: reset-xcheck
+	$(MAKE) --no-print-directory -j 2 --output-sync=target bench ci-layout
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT), \
