@@ -22,7 +22,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout clean
+.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout clean
 
 synth:
 	$(ORFS) synth
@@ -86,7 +86,16 @@ views: eco
 # Full build from the RTL to GDS, then the signoff command and the own
 # checks of the final layout. Fails unless every one passes.
 signoff: views
-	RESULTS=$(FINAL) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
+	RESULTS=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
+
+# Reserved M7 tracks left open in the abstract, and the same check on a copy
+# with M7 obstructed whole, which must fail
+lef-tracks:
+	ODB_FILE=$(FINAL)/6_final.odb LEF_FILE=$(VIEWS_DIR)/defect_screen.lef \
+		openroad -exit -no_splash scripts/lef_tracks.tcl
+
+lef-whole-m7:
+	tests/cases/lef_whole_m7.sh $(FINAL)/6_final.odb $(VIEWS_DIR)/defect_screen.lef
 
 # Global placement, then the floorplan and constraint checks on its database
 ci-flow:
@@ -155,10 +164,11 @@ own-checks: reset-xcheck
 	ODB_FILE=$(PLACED_ODB) openroad -exit -no_splash scripts/slvt_share.tcl
 	ODB_FILE=$(PLACED_ODB) openroad -exit -no_splash scripts/utilization.tcl
 
-# Continuous integration: the RTL checks run beside the flow through global
-# placement, and the early sign-off run then reads its database
-ci: reset-xcheck
-	$(MAKE) --no-print-directory -j 2 --output-sync=target bench ci-layout
+# Continuous integration: the reset check and the RTL checks run beside the
+# flow through global placement, and the early sign-off run then reads its
+# database
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target reset-xcheck bench ci-layout
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory early

@@ -46,9 +46,11 @@ signoff_run() {
 # Run the checks that the command does not make alongside it, one after
 # another, since each needs only one or two threads
 rm -f "$logs"/*.status
-names=(signoff rule_check clock_check scan_flush slvt_share utilization reset_xcheck reset_random)
+names=(signoff rule_check lef_tracks clock_check scan_flush slvt_share utilization reset_xcheck reset_random)
 (
     check rule_check env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/rule_check.tcl
+    check lef_tracks env ODB_FILE="$results/6_final.odb" LEF_FILE="${VIEWS_DIR:-build/views}/defect_screen.lef" \
+        openroad -exit -no_splash scripts/lef_tracks.tcl
     check clock_check scripts/clock_check.sh "$results/6_final.odb"
     check scan_flush scripts/scan_flush.sh "$results/6_final.v" "$results/6_final.odb"
     check slvt_share env ODB_FILE="$results/6_final.odb" openroad -exit -no_splash scripts/slvt_share.tcl

@@ -29,14 +29,66 @@ puts "views: wrote defect_screen_$corner.lib and .spef"
 
 # Write the abstract, the netlist and the pin order once, with the slow corner
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/defect_screen.lef
+    write_abstract_lef -bloat_occupied_layers $views/defect_screen_bloated.lef
+
+    # Open the reserved M7 tracks in the abstract. The bloated abstract
+    # obstructs M7 over the whole block, which would keep the chip's global
+    # routing off the tracks that the block leaves free for it. Each reserved
+    # track gets an opening of one wire width and the M7 spacing on each side.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set m7 [[ord::get_db_tech] findLayer M7]
+    lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count step
+    set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+    set rects {}
+    set left [$die xMin]
+    for {set index 3} {$index < $count} {incr index 4} {
+        set x [expr {$origin + $index * $step}]
+        lappend rects [list $left [expr {$x - $clearance}]]
+        set left [expr {$x + $clearance}]
+    }
+    lappend rects [list $left [$die xMax]]
+    set in [open $views/defect_screen_bloated.lef]
+    set out [open $views/defect_screen.lef w]
+    set in_obs 0
+    set skip 0
+    set replaced 0
+    while {[gets $in line] >= 0} {
+        set words [string trim $line]
+        if {$words eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && $words eq "END"} {
+            set in_obs 0
+            set skip 0
+        } elseif {$in_obs && [string match "LAYER *" $words]} {
+            set skip [expr {$words eq "LAYER M7 ;"}]
+            if {$skip} {
+                puts $out $line
+                foreach rect $rects {
+                    lassign $rect x1 x2
+                    puts $out [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$x1 / double($dbu)}] \
+                        [expr {[$die yMin] / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+                }
+                incr replaced
+                continue
+            }
+        }
+        if {!$skip} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+    file delete $views/defect_screen_bloated.lef
+    if {$replaced != 1} {
+        error "views: expected one M7 obstruction in the abstract, found $replaced"
+    }
+    puts "views: M7 obstruction of the abstract split into [llength $rects] pieces around the reserved tracks"
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/defect_screen.v
 
     # List the pins of each edge, west and east from south to north, north
     # and south from west to east
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
     set pins {}
     foreach bterm [$block getBTerms] {
         set box [$bterm getBBox]
