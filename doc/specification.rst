@@ -561,6 +561,17 @@ the pillar run counters and the free bitmaps while they are idle.
 Tree structure
 ~~~~~~~~~~~~~~
 
+Every buffer of the tree is a ``BUFx16f`` in SLVT, the only cell that the
+tree builder is given. SLVT is the fastest flavour, and the tree needs its
+speed for the insertion limit: with the trunks held on M6 and M7 the latest
+``clk`` register arrives 272.5 ps after the port at SS (run route-4), against
+350 ps. A single size gives every level of the tree the same delay, so
+branches of equal depth stay balanced at both corners (skew 69.7 ps at SS and
+67.9 ps at FF in route-4). On the placement of run cts-1, ``BUFx16f`` gave
+93 ps of skew, ``BUFx12`` 103 ps and ``BUFx24`` 83 ps, the last at 1.4 times
+the area. The tree's buffers count towards the SLVT share (12.66% of the
+cells in route-4).
+
 Each clock port drives one ``BUFx16f`` placed just inside the core below the
 pin, so that the port's driver sees a short net. The tree is built only below
 that buffer, and the clock gates' outputs get no tree of their own. A clock
