@@ -30,9 +30,24 @@ The compare units and the sequencer exchange data with the block in every
 cycle. You must deliver the clocks so that the mean clock arrival at the
 block's registers equals that at the registers of the compare unit and the
 sequencer, because every port budget below counts from that mean arrival.
-Inside the block the insertion delay is at most 350 ps and the skew at most
-80 ps on both clocks. The block's timing model gives its insertion, so that
-you can balance your tree to it.
+The table gives the clock arrival at the block's registers and macros,
+measured from each clock pin on the extracted parasitics of the final layout
+by the project's clock check (run ``route-4``). The ``clk`` figures cover
+13,780 registers and 10 macro clock pins, and the ``axi_aclk`` figures 150
+registers. Functional and shift mode give the same figures. Balance your
+tree to the mean.
+
+============ ====== ====== ======= ====== =======
+Clock        Corner Min ps Mean ps Max ps Skew ps
+============ ====== ====== ======= ====== =======
+``clk``      SS     202.8  232.5   272.5  69.7
+``clk``      FF     133.0  159.3   200.9  67.9
+``axi_aclk`` SS     250.5  255.1   259.4  8.8
+``axi_aclk`` FF     153.1  156.9   161.5  8.4
+============ ====== ====== ======= ====== =======
+
+The limits inside the block are 350 ps of insertion delay and 80 ps of skew
+on both clocks.
 
 Resets
 ------
@@ -66,8 +81,10 @@ Port timing budgets
 -------------------
 
 The budgets apply in functional mode and count from the mean clock arrival
-at the block's registers. The inside figure is what the block keeps for its
-own path, before uncertainty and setup.
+at the block's registers, given under Clocks. The constraints refer each
+budget to the register whose clock arrival lies nearest that mean at every
+corner, so the budgets follow the tree. The inside figure is what the block
+keeps for its own path, before uncertainty and setup.
 
 =========================== ============ ========= ======= =====================
 Ports                       Clock        Direction Outside Inside
@@ -108,25 +125,108 @@ North  ``s_axi_*``, ``clk``, ``axi_aclk``, ``rst_n``,             118
 South  ``scan_en``, ``scan_in``, ``scan_out``                     33
 ====== ========================================================== =====
 
+The west and east pins are on M4, the north and south pins on M5, and the
+two clock pins on M7. The pin order view gives the place of each.
+
 The block routes signals on M1 to M7 only. Every fourth M7 track across the
 block is kept free of block wires for your global routing. These are the
 track indices 3, 7, 11 and so on, counted from the block's left die edge at
 the M7 pitch of 0.064 um, so there is one free track every 0.256 um. Place
 the block at an x offset that keeps these tracks on your own reserved track
-grid. Over the block you may route signals on the reserved M7 tracks only,
-since the block's M8 and M9 carry its power grid.
+grid. The first reserved track lies 0.208 um from the left die edge and the
+last 203.216 um from it, 794 tracks in all. Over the block you may route
+signals on the reserved M7 tracks only, since the block's M8 and M9 carry
+its power grid.
+
+Abstract
+~~~~~~~~
+
+The LEF abstract is written from the final layout by the tool's abstract
+writer, which obstructs every occupied layer over the whole block. Its M7
+obstruction is then rewritten with an opening along each reserved track:
+
+========================= ====================================================
+Layer                     Obstruction
+========================= ====================================================
+M1 to M6, M8, M9          One rectangle over the whole die
+LVTN, LVTP, SLVTN, SLVTP  One rectangle over the whole die
+M7                        The whole die except 794 openings over its full
+                          height, one on each reserved track, 0.096 um wide
+                          and centred on the track (795 rectangles)
+========================= ====================================================
+
+An opening is the 0.032 um wire width with the 0.032 um M7 spacing on each
+side, so a wire of yours on a reserved track keeps its spacing to the
+obstruction. The pins are as the tool writes them: the signal pins on their
+edges and the ``VDD`` and ``VSS`` straps on M9.
+
+``make lef-tracks`` reads the abstract back and counts the reserved tracks
+that no M7 obstruction comes within half an opening of. The abstract with
+the openings, written from the final layout of run ``route-4``, leaves 794
+of 794 tracks free. ``make lef-whole-m7`` runs the same count on a copy of
+the abstract with M7 obstructed whole, and it fails as it must (0 of 794).
+The views that run ``route-4`` wrote itself still hold an abstract with M7
+obstructed whole, because the openings were added after that run. Write the
+views again with ``make views`` before you use them.
 
 Supplies
 --------
 
 The block has one power domain with the supplies ``VDD`` and ``VSS``. Their
-pins are the block's vertical M9 straps, which run over the full height of
-the core. Connect your grid to them along their length. The block holds its
-static IR drop to 2% of the supply, measured from its M9 pins, with the
-macro powers of the specification (3 mW for each 256x64 macro, 5 mW for each
-256x128 and 2.5 mW for the register file). These are estimates, because the
-macro views are abstract SRAM models. The drop in your grid above the M9
-pins is your own budget.
+pins are the block's vertical M9 straps, 1.6 um wide at a pitch of 10.8 um
+(18 for ``VDD`` and 19 for ``VSS``), which run over the full height of the
+core. Connect your grid to them along their length.
+
+The block holds its static IR drop to 2% of the supply, measured from its M9
+pins, with the macro powers of the specification (3 mW for each 256x64
+macro, 5 mW for each 256x128 and 2.5 mW for the register file). On the
+final layout of run ``route-4`` the worst drop at 0.7 V is 1.6983%
+(11.9 mV) on ``VDD`` and 1.5786% (11.1 mV) on ``VSS``, both at the register
+file ``u_solver/table_memory/memory``, and the block draws 83.35 mW on the
+testbench's workload at TT. All of these are estimates, because the macro
+views are abstract SRAM models. The drop in your grid above the M9 pins is
+your own budget.
+
+SRAM macros
+-----------
+
+The block contains nine SRAM macros of the kit:
+
+============================================ ========================
+Instance                                     Cell
+============================================ ========================
+``g_slice[0].u_slice/count_memory/memory``   ``fakeram_256x64``
+``g_slice[1].u_slice/count_memory/memory``   ``fakeram_256x64``
+``g_slice[2].u_slice/count_memory/memory``   ``fakeram_256x64``
+``g_slice[3].u_slice/count_memory/memory``   ``fakeram_256x64``
+``g_slice[0].u_slice/flag_memory/memory``    ``fakeram_256x128``
+``g_slice[1].u_slice/flag_memory/memory``    ``fakeram_256x128``
+``g_slice[2].u_slice/flag_memory/memory``    ``fakeram_256x128``
+``g_slice[3].u_slice/flag_memory/memory``    ``fakeram_256x128``
+``u_solver/table_memory/memory``             ``fakeregfile_128x64``
+============================================ ========================
+
+The kit's SRAM views are abstract: a LEF, a Liberty at the typical corner
+only, and no layout. The GDS therefore holds ``fakeram_256x64``,
+``fakeram_256x128`` and ``fakeregfile_128x64`` as empty cells, placed and
+connected but without shapes. You must replace these three cells with the
+layout of the real macros before tape-out. The real macros must keep the
+size, pins and supply rails of the LEF, because the block was placed,
+routed and powered against it.
+
+The sign-off configuration lists the three cells as macros, and the block's
+DRC and LVS took them as black boxes, represented by their LEF pins (run
+``route-4``). DRC ran the kit's rule deck on 72 of the
+die's 357 windows and found no violation, leaving out 53,610 markers of 16
+rules that the kit's stock blocks break as well. LVS traced the metal and
+vias of the GDS to the cells' pins and found no short and no open, but
+extracted no device, because the kit has no LVS deck. Run both again on the
+chip with the real macros in place.
+
+Every figure that rests on the macros' models is an estimate until the real
+macros are characterized. These are the power and IR drop above and the
+timing at the macros, which is signed off on the typical Liberty with its
+delays derated by 10%.
 
 Test mode
 ---------
@@ -148,7 +248,7 @@ drivers, so that your own drivers apply.
 ======================== ============================================== ==================
 View                     Content                                        File
 ======================== ============================================== ==================
-GDS                      Layout                                         ``defect_screen.gds``
+GDS                      Layout, with the SRAM cells empty              ``defect_screen.gds``
 LEF                      Abstract with pins and obstructions            ``defect_screen.lef``
 Liberty                  Timing model at the slow and fast corners      ``defect_screen_slow.lib``,
                                                                         ``defect_screen_fast.lib``
@@ -163,6 +263,12 @@ Pin order                Pins of each edge in order, with layer and     ``defect
 
 The block is not signed off yet. The runs table says which figures the
 views of each run rest on.
+
+Timing model against the block
+------------------------------
+
+The comparison of the timing models with the block's own timing is in the
+run record ``model-compare-1``.
 
 What the sequencer must do
 --------------------------
@@ -180,9 +286,9 @@ to keep:
   step end can make it overflow.
 * Wait for the step summary records of all four planes before you end the
   next step. A step end that comes earlier is ignored and counted in
-  ``STEP_OVERRUNS``. The summaries arrive about 270 cycles after the step
-  end with four lanes, or 530 with two, plus the time the records spend in
-  the link.
+  ``STEP_OVERRUNS``. With the block's two classifier lanes the scans end
+  533 cycles after the step end (run ``route-4``), and the summaries follow
+  after the time the records spend in the link.
 * Mark the last step of a block with ``sweep_last`` and give the block in
   ``sweep_block`` with it.
 * Drive ``rec_ready`` as you like. It may change in every cycle and may be

@@ -73,8 +73,11 @@ sees it takes one beat in every cycle.
      - Macros, clock gates with test enable, reset synchronizers
      - a few dozen
 
-With ``LANES`` = 4 the plan comes to about 50,000 cells. Hold repair at the
-macro inputs adds about 2,500 buffers (see Clocking).
+With ``LANES`` = 4 the plan comes to about 50,000 cells, and hold repair at
+the macro inputs was expected to add about 2,500 buffers. The block is built
+with ``LANES`` = 2, two classifier lanes that each scan two planes in turn
+(see Sizing). Its final layout has 75,345 cells, 13,479 of them hold buffers
+(run ``route-4``, see Hold buffers).
 
 Ingest and the page count
 -------------------------
@@ -109,7 +112,10 @@ bound of cycle 7, and one cycle is spare. A third tree stage would take that
 cycle, so the tree is held to two stages and each stage must fit the 870 ps
 of a core stage (see Timing budget). The transit register carries the count
 across the core, so the output register at the east pins is fed by wire and
-buffers alone.
+buffers alone. As placed in run ``route-4``, only the ``page_count_valid``
+bit of the output register lies in the east column. The other bits lie about
+30 to 75 um west of the east die edge, in the plane 3 channel and above the
+second macro pair, and reach their pins through buffers within their budget.
 
 The same pipeline issues the page's log update at the latest in cycle 6: the
 tag, the count saturated to 16 bits, and the 32 sector flags.
@@ -186,14 +192,16 @@ asks for one layer per cycle from layer 0 to 255. The slice grants the read
 unless an update behind the pointer takes the port, clears the layer's
 ``fresh`` bit on the grant, and returns the counts and flags three cycles
 later (macro read and output register). A layer that is not fresh returns
-zeros. With ``LANES`` = 4 every lane scans its own plane and the four scans
-run side by side. With ``LANES`` = 2 lane 0 scans plane 0 and then plane 1,
-and lane 1 scans plane 2 and then plane 3.
+zeros. With ``LANES`` = 2, as built, lane 0 scans plane 0 and then plane 1,
+and lane 1 scans plane 2 and then plane 3. With ``LANES`` = 4 every lane
+would scan its own plane and the four scans would run side by side.
 
 The scan time of a plane is the 8 cycles of wait, 256 reads, 3 cycles of read
 latency, the lane's classification stages and the summary, plus the pauses
-for updates behind the pointer. That is about 270 cycles per step with four
-lanes and about 530 with two. It does not depend on ``rec_ready``.
+for updates behind the pointer. With two lanes the scans of a step end 533
+cycles after the step end, in the testbench's workload at RTL and on the
+final netlist alike (run ``route-4``). Four lanes took 273 cycles (run
+``bench-1``). The scan time does not depend on ``rec_ready``.
 
 For each layer the lane compares every string's count with the layer
 threshold, counts the failing strings for the cross-string test, and advances
@@ -244,7 +252,7 @@ Record link
 -----------
 
 ``record_link`` takes records round-robin from the lanes and the solver
-(``LANES`` + 1 sources) into a 16-entry queue. Only ``rec_valid`` and
+(``LANES`` + 1 = 3 sources) into a 16-entry queue. Only ``rec_valid`` and
 ``rec_data`` are registered at the east pins. The raw ``rec_ready`` input
 drives the load enable of that output register, which loads when
 ``rec_valid`` is low or ``rec_ready`` is high. A registered ready would lose
@@ -372,7 +380,7 @@ With four lanes the same synthesis comes to about 81,000 cells (two more
 lanes of about 9,400 cells each), and a quick synthesis of both variants
 with one mapping script gave 60,400 and 45,800 cells. Two lanes are
 therefore nearest the estimate, and ``LANES`` = 2 is set. The scan takes
-about 533 cycles per step, which the testbench measures.
+533 cycles per step in the testbench (run ``route-4``).
 
 The synthesized standard cells cover 8,758 um2 against the planned 6,300 um2,
 so the outline under Floorplan is derived from that figure.
@@ -405,133 +413,108 @@ figures from the synthesized area until RTL freeze, which fixed the outline.
 
 With the synthesized 8,758 um2 of cells and 8,708 um2 of macros (run
 ``place-1``), the script sets the core to 200.88 x 167.40 um (620 rows) at
-51.94%, inside a die of 203.472 x 169.560 um. This is the outline of the RTL freeze,
-and the script now keeps its 620 rows and prints the count that the netlist
-would ask for. The same script shares the
-width out to the columns in proportion to their cells, with 2.5 hold
-buffers for each macro input, at about 60%:
-
-=============== ========== =========== =================
-Column          Cells um2  Width (um)  Density placed
-=============== ========== =========== =================
-Ingest          495        17.06       19%
-Plane 0 channel 1,773      21.55       25%
-Shared channel  3,549      43.15       57%
-Plane 3 channel 1,767      21.49       48%
-East column     1,360      29.89       42%
-=============== ========== =========== =================
-
-With two lanes, lane 0 serves planes 0 and 1 and settles in the shared
-channel, and lane 1 east of the second pair, so the plane 0 channel and the
-ingest strip run light. Global routing of that placement had no overflow, so
-the widths stand until the clock tree and hold repair show otherwise.
+51.94%, inside a die of 203.472 x 169.560 um. This is the outline of the
+RTL freeze, and the script now keeps its 620 rows and prints the count that
+the netlist would ask for. In run ``route-4`` synthesis gave 8,762 um2 of
+cells, so the same outline started at 51.95%.
 
 Strips
 ~~~~~~
 
 The block is arranged from west to east in the order of the data flow. A
-macro column is one plane's count macro, flush with the south edge, with its
-flag macro on top of it, 126 um in all. In a pair the two columns stand back
-to back, the west one in R0 and the east one in MY, so the pins of both face
-outward into the channels.
+macro column is one plane's count macro on the south edge of the core, with
+its flag macro 0.096 um above it, 126.1 um in all. In a pair the two columns
+stand 0.432 um (8 sites) apart on their pinless sides, the west one in R0
+and the east one in MY, so the pins of both face outward into the channels.
+The strips as placed in run ``route-4``, with x from the die's left edge:
 
 ================ ========== ================= ================================
-Strip            Width (um) x (um)            Contents
+Strip            Width (um) x (um)            Contents as placed
 ================ ========== ================= ================================
-Ingest           18         0 to 18           Input registers at the ``fail_``
+Ingest           17.06      1.296 to 18.360   Input registers at the ``fail_``
                                               pins, counter tree, page
-                                              pipeline
-Plane 0 channel  19         18 to 37          Slice and lane of plane 0
-Macro pair 0/1   33.4       37 to 70.4        Plane 0 (R0, pins west),
+                                              pipeline, part of slice 0
+Plane 0 channel  21.55      18.360 to 39.906  Slice 0, part of slice 1
+Macro pair 0/1   33.87      39.906 to 73.778  Plane 0 (R0, pins west),
                                               plane 1 (MY, pins east)
-Shared channel   37         70.4 to 107.4     Slices and lanes of planes 1
-                                              and 2
-Macro pair 2/3   33.4       107.4 to 140.9    Plane 2 (R0, pins west),
-                                              plane 3 (MY, pins east)
-Plane 3 channel  19         140.9 to 159.9    Slice and lane of plane 3
-East column      25         159.9 to 184.9    Solver, record link, page count
-                                              output registers, remap
+Shared channel   43.15      73.778 to 116.924 Lane 0, slices 1 and 2, part of
+                                              slice 3
+Macro pair 2/3   33.87      116.924 to        Plane 2 (R0, pins west),
+                            150.796           plane 3 (MY, pins east)
+Plane 3 channel  21.49      150.796 to        Slice 3, parts of lane 1 and the
+                            172.288           solver
+East column      29.89      172.288 to        Record link, most of lane 1,
+                            202.176           part of the solver, remap
                                               register file
 ================ ========== ================= ================================
 
-A band along the north edge, 25 um deep, spans the plane channels and the
-macro pairs, from the ingest strip to the east column. It holds the AXI registers, the clock entry and any
-lane logic that overflows its channel. The columns are 126 um tall, so 29 um
-remain above them, and after the macro halo the band takes the top 25 um.
-The channel rows therefore run 130 um, from the south edge to the band. The
-remap register file stands in the east column, flush with the south edge,
-with its pins facing west toward the solver.
+The macros are placed as follows (lower left corner, run ``route-4``):
+
+============================================ ====================== ====== ======= ======
+Instance                                     Cell                   Orient x (um)  y (um)
+============================================ ====================== ====== ======= ======
+``g_slice[0].u_slice/count_memory/memory``   ``fakeram_256x64``     R0     39.906  1.104
+``g_slice[0].u_slice/flag_memory/memory``    ``fakeram_256x128``    R0     39.906  43.200
+``g_slice[1].u_slice/count_memory/memory``   ``fakeram_256x64``     MY     57.058  1.104
+``g_slice[1].u_slice/flag_memory/memory``    ``fakeram_256x128``    MY     57.058  43.200
+``g_slice[2].u_slice/count_memory/memory``   ``fakeram_256x64``     R0     116.924 1.104
+``g_slice[2].u_slice/flag_memory/memory``    ``fakeram_256x128``    R0     116.924 43.200
+``g_slice[3].u_slice/count_memory/memory``   ``fakeram_256x64``     MY     134.076 1.104
+``g_slice[3].u_slice/flag_memory/memory``    ``fakeram_256x128``    MY     134.076 43.200
+``u_solver/table_memory/memory``             ``fakeregfile_128x64`` R0     193.816 1.104
+============================================ ====================== ====== ======= ======
+
+The remap register file stands in the south-east corner of the core, with
+its pins facing west toward the solver. The columns end at y = 127.2 um, so
+41.3 um of rows remain above them, up to the core's top edge at 168.48 um.
+No unit is fenced, and the rows above the columns take what the placer puts
+there. In run ``route-4`` they hold 1,165 um2 of cells, most of them from
+the slices of planes 1 and 2, the solver, the AXI registers and the window
+access. The clock entry is at the middle of the north edge, over the shared
+channel.
 
 Channel widths
 ~~~~~~~~~~~~~~
 
-A channel is sized from its own cells, padding and hold buffers included, at
-about 60% density, which leaves room for the wiring to the macro pins. For
-one plane:
+The floorplan script sizes each column from its own synthesized cells, with
+2.5 hold buffers for each macro input of its planes, at 60% density over the
+core height, which leaves room for the wiring to the macro pins. With two
+lanes the cells of each lane are shared between its two planes, and the
+east column also takes the register file with its halo. No column is
+allowed below 14 um, so that its rows keep their tap and end cells. The
+133.14 um beside the macro pairs is then shared out in proportion to these
+needs:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 75 25
+=============== ========= ======= ========== ================ ==============
+Column          Cells um2 Need um Width (um) Density placed   Final density
+                                             (``place-1``)    (``route-4``)
+=============== ========= ======= ========== ================ ==============
+Ingest          495       14.0    17.06      19%              23.8%
+Plane 0 channel 1,773     17.7    21.55      25%              27.2%
+Shared channel  3,549     35.3    43.15      57%              62.9%
+Plane 3 channel 1,767     17.6    21.49      48%              51.5%
+East column     1,360     24.4    29.89      42%              50.6%
+=============== ========= ======= ========== ================ ==============
 
-   * - Item
-     - Area (um2)
-   * - Slice and lane, 2,000 + 7,000 cells at 0.126 um2
-     - 1,134
-   * - Padding, about one cell in three (3,000) at 2 sites of 0.029 um2
-     - 88
-   * - Hold buffers, 212 macro inputs x 2.5 at 0.073 um2
-     - 39
-   * - Total
-     - 1,261
-   * - Rows at 60%
-     - 2,100
-
-Over the 130 um of row length this is 16.2 um of rows. A single-plane
-channel adds the 2 um halo of its macro column, 16.2 + 2 = 18.2 um, rounded
-up to 19 um. The shared channel holds two planes between two halos,
-2 x 16.2 + 4 = 36.3 um, rounded up to 37 um. The macro pairs are
-2 x 16.72 = 33.4 um. No channel is allowed below 14 um, so that its rows
-keep their tap and end cells.
-
-The edge strips run the full 155 um height. At 60% they would need less than
-they get:
-
-============= ========================================================= ======== =======
-Strip         Cells at 60%                                              Needed   Planned
-============= ========================================================= ======== =======
-Ingest        6,000 cells (756 um2), padding for half of them (88),     9.3 um   18 um
-              a hold buffer on each of the 281 inputs (21)
-East column   5,500 cells (693 um2), padding for a third (53), 360      10.7 um  25 um
-              hold buffers at the register file (26), and the register
-              file with its halo (369)
-============= ========================================================= ======== =======
-
-The ingest strip is mostly full adders and flops, hence the larger share of
-padded cells. Its figure also allows one hold buffer per input, because the
-``fail_`` inputs have a hold budget of 0 ps and their registers sit next to
-the pins.
-
-At 60% everything needs 9.3 + 18.2 + 33.4 + 36.3 + 33.4 + 18.2 + 10.7 =
-160 um, and the core is 185 um wide. The plane channels keep their derived
-widths, because extra width there would only move the lanes away from their
-macro pins. The spare width goes to the two edge strips, where it lengthens
-no path between a macro and its lane. The ingest strip runs at about 31%,
-which leaves room for the counter tree to grow with its padding and timing
-repair. The east column runs at about 22%. The sum
-18 + 19 + 33.4 + 37 + 33.4 + 19 + 25 = 184.8 um fills the core width.
+Both runs gave the same cell areas and widths. The final densities count the
+standard cells whose centre lies in the column, without fill and taps, over
+the rows of the column. With two lanes, lane 0 serves planes 0 and 1 and
+settles in the shared channel, and lane 1 east of the second pair, so the
+plane 0 channel and the ingest strip run light. Global routing had no
+overflow in run ``route-4``, so the widths stand.
 
 Halos and blockages
 ~~~~~~~~~~~~~~~~~~~
 
-Every macro has a 2 um halo on each side. The two columns of a pair abut on
-their pinless sides, and a count macro abuts its flag macro, so no rows are
-left between them. Slivers that are too thin for a row, such as the strip
-between a column's halo and the north band, get soft placement blockages.
-The scripts find the macros by their masters and the ports by their names.
+Every macro has a 2 um halo on each side, and no rows are left between the
+two columns of a pair or between a count macro and its flag macro. The two
+gaps of 0.432 um inside the pairs are too narrow for tapped rows and get
+soft placement blockages. The scripts find the macros by their masters and
+the ports by their names.
 
-The ``fail_`` port has 281 pins, which fit the 155 um west edge at a pitch of
-0.55 um. The pin edges of every port are listed in *Integration notes for
-the defect screening engine*.
+The ``fail_`` port has 281 pins along the west edge, most of them at a
+pitch of 0.576 um (run ``route-4``). The pin edges of every port are listed
+in *Integration notes for the defect screening engine*.
 
 Clocking
 --------
@@ -546,12 +529,13 @@ The ``clk`` trunk enters at the middle of the north edge, over the shared
 channel. It runs south on M7 and branches west and east on M6 to the ingest
 strip, the three plane channels and the east column. Every clock net above
 the last buffer level ahead of the flops is a trunk and stays on M6 and M7,
-and leaf nets use the signal layers. The farthest register, at the south-west
-corner, is about 92 + 155 = 250 um of wire from the clock pin. Insertion is
-estimated at 310 to 340 ps at SS, which meets the limit with little room, so
-the tree is built and checked at the slow corner. ``axi_aclk`` has a small
-tree of its own in the north band, balanced to ``clk`` because the two
-domains exchange data in every cycle.
+and leaf nets use the signal layers. In run ``route-4``, 1,441 pieces of
+trunk wire still lie off M6 and M7, which is the one rule that the block
+misses (see Manufacturability rules). The farthest registers, at the south
+corners, are about 100 + 168 = 268 um of wire from the clock pin, so the
+tree is built and checked at the slow corner, where the insertion is
+largest. ``axi_aclk`` has a small tree of its own near the north edge,
+balanced to ``clk`` because the two domains exchange data in every cycle.
 
 The macro clock pins hang on the register tree, as leaves of the buffers that
 clock the flops around them, and have no tree of their own. Clock gates are
@@ -602,6 +586,67 @@ The figures of each run are in the runs table. The constraints set no
 ``set_max_transition -clock_path``, so the clock pin slew is held by the
 signoff command's own limit.
 
+Tree as built
+~~~~~~~~~~~~~
+
+The final layout of run ``route-4`` has these trees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 34 10 14
+
+   * - Clock
+     - Buffers
+     - Depth
+     - Gates
+     - Dummy loads
+   * - ``clk``
+     - 534 ``BUFx16f``, with the port buffer and the 10 macro clock buffers
+     - 8 ``BUFx16f`` to a free register or a macro clock pin, 6 ``BUFx16f``
+       and a gate to a gated register
+     - 584
+     - 378
+   * - ``axi_aclk``
+     - 26 ``BUFx16f``, 6 ``BUFx4``
+     - 6 ``BUFx4`` and 4 ``BUFx16f`` to every register
+     - none
+     - 8
+
+The dummy loads are cells that the tree builder adds to even out its
+branches, with no output connected. Most of them are LVT and SLVT inverters,
+and 7 are ``BUFx16f``. The ``clk`` tree reaches 5,282 free registers, 8,498
+gated registers and 10 macro clock pins, and the ``axi_aclk`` tree 150
+registers.
+
+Of the 584 clock gates, 384 drive 8 or 16 registers each, and the other 200
+are the 30 gates that were split and their copies. Sizing by load made every
+gate an ``ICGx3`` or an ``ICGx5`` (256 and 328), and the balancing rounds
+left these sizes:
+
+================== ===== ========= ========= ========= ============== ===========
+Registers per gate Gates ``ICGx2`` ``ICGx3`` ``ICGx5`` ``ICGx6p67DC`` ``ICGx8DC``
+================== ===== ========= ========= ========= ============== ===========
+8                  256   97        142                                17
+16                 128             94        31        3
+21 to 23           200                       62        40             98
+All                584   97        236       93        43             115
+================== ===== ========= ========= ========= ============== ===========
+
+The project's clock check measured the insertion and skew on the extracted
+final layout (run ``route-4``), with the same figures in both modes:
+
+============ ====== ============ =======
+Clock        Corner Insertion ps Skew ps
+============ ====== ============ =======
+``clk``      SS     272.5        69.7
+``clk``      FF     200.9        67.9
+``axi_aclk`` SS     259.4        8.8
+``axi_aclk`` FF     161.5        8.4
+============ ====== ============ =======
+
+The mean arrivals, to which the chip balances its tree, are given in
+*Integration notes for the defect screening engine* (section Clocks).
+
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
 
@@ -609,9 +654,9 @@ The macros need 50 ps of hold, 55 ps with the 10% derate on their
 typical-only model, and the hold uncertainty adds 10 ps. A flop's
 clock-to-output at FF is 28 to 36 ps, so a macro input driven from a flop
 next to it is about 30 ps short. The block has 992 macro inputs (74 on each
-count macro, 138 on each flag macro, 144 on the register file), and each
-needs two or three hold buffers at FF. That is about 2,500 buffers, which
-are counted in the channel widths above.
+count macro, 138 on each flag macro, 144 on the register file), and each was
+expected to need two or three hold buffers at FF. That is about 2,500
+buffers, which the channel widths allow for.
 
 An early macro tap is the alternative. Clocking the macros up to 40 ps ahead
 of their registers covers most of the shortfall. It costs 40 ps of setup on
@@ -622,27 +667,76 @@ skew limit, so it is chosen only if the tree leaves that much. The choice is
 made from the figures of the placed design after clock tree synthesis.
 
 As built, the tree leaves no room for the early tap: the skew after routing
-is 69 ps at SS (run ``route-2``). Each macro clock pin has a buffer of its
+is 69.7 ps at SS (run ``route-4``). Each macro clock pin has a buffer of its
 own, fed from the net ahead of the nearest leaf buffer, so the macros are
-clocked with their registers, and hold repair adds the buffers instead
-(10,287 hold buffers after global route in ``route-2``, counted with the
-scan paths).
+clocked with their registers, and hold repair adds the buffers instead.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold is repaired after the clock tree and again after global routing, with
+``scan_en`` free so that the shift paths are repaired with the functional
+ones, and the ECO round repairs what is left. Every hold buffer is a
+``BUFx2_ASAP7_75t_L`` named ``hold`` and a number, in the hierarchy of the
+logic it was inserted into. The final layout of run ``route-4`` holds 13,479
+of them, as many as the repairs report inserting (12,658 after the clock
+tree, 814 after global routing and 7 in the ECO round). The count that the
+flow prints after each step takes only the buffers at the top of the
+hierarchy (10,320 after global routing in ``route-4``), so use the repairs'
+reports instead.
+
+Each buffer is assigned below by the pins that its output reaches through
+further buffers and inverters:
+
+========================== ======= ============================================
+Nets                       Buffers Where they sit
+========================== ======= ============================================
+Scan links, into ``SI``    7,535   Every column, most in the east column
+pins only                          (3,289) and the shared channel (2,402)
+Scan links that also feed  374     Every column
+logic
+Macro inputs               3,016   Shared channel (1,642), plane 0 channel
+                                   (686), plane 3 channel (684)
+``fail_`` inputs           1,705   Ingest strip
+Other register inputs and  849     Every column
+ports
+Total                      13,479
+========================== ======= ============================================
+
+The scan links take most of them. A link is a flop's output wired straight
+to the next ``SI`` pin, so its only delay is one clock-to-output of 28 to
+36 ps at FF. The chains are stitched by placement, and a link that passes
+from an early to a late branch of the tree must also cover up to 67.9 ps of
+skew and 10 ps of hold uncertainty at FF. The shift mode is signed off for
+hold at FF like the functional mode, so these links are repaired too. Of the
+13,930 ``SI`` pins, 5,188 have hold buffers ahead of them, up to nine in a
+row. The macro inputs need the macros' 55 ps of derated hold and the
+uncertainty, and 792 of the 992 have buffers ahead of them, up to seven in a
+row. The ``fail_`` inputs have a hold budget of 0 ps from the mean clock
+arrival, and their registers stand next to the pins.
 
 Power grid
 ----------
 
-========== ========== ==========================================================
-Layer      Direction  Use
-========== ========== ==========================================================
-M1, M2     rows       Rails of the standard cell rows
-M5         vertical   Straps over the core, a pair every 2.7 um, and over each
-                      macro to meet its M4 rails
-M6         horizontal Straps
-M7         vertical   Straps at minimum width on free tracks, never on a
-                      reserved track
-M8         horizontal Straps
-M9         vertical   Straps, which are the block's ``VDD`` and ``VSS`` pins
-========== ========== ==========================================================
+The grid of run ``route-4`` has a ``VDD`` and a ``VSS`` strap in each
+period of the pitch:
+
+====== ========== ========== ========== =========================================
+Layer  Direction  Width (um) Pitch (um) Use
+====== ========== ========== ========== =========================================
+M1, M2 horizontal 0.018      0.54       Rails of the standard cell rows
+M5     vertical   0.12       2.7        Straps over the core, 0.072 um apart,
+                                        and over each macro every 5.0 um to
+                                        meet its M4 rails
+M6     horizontal 0.288      5.4        Straps, 0.096 um apart
+M7     vertical   0.032      2.56       Straps on the middle free track between
+                                        two reserved tracks, 0.256 um apart,
+                                        never on a reserved track
+M8     horizontal 1.6        10.8       Straps, 3.8 um apart
+M9     vertical   1.6        10.8       Straps, 3.8 um apart, which are the
+                                        block's ``VDD`` and ``VSS`` pins (18
+                                        and 19 straps)
+====== ========== ========== ========== =========================================
 
 The reserved M7 tracks are 0.256 um apart, so an M7 strap between two of them
 can only be of minimum width, and its vias avoid the reserved tracks as well.
@@ -658,8 +752,9 @@ models, and every power and IR figure that rests on them is an estimate too.
 The power of the logic comes from the activity of the testbench's workload
 run. The block is one flat level, so the 2% is not shared out between levels
 inside it. The drop in the chip grid above the M9 pins is outside this
-budget. On the final layout of run ``route-3`` the worst drop is 1.70% on
-``VDD`` and 1.58% on ``VSS``, both at the register file (estimates).
+budget. On the final layout of run ``route-4`` the worst drop is 1.6983%
+(11.9 mV) on ``VDD`` and 1.5786% (11.1 mV) on ``VSS``, both at the register
+file ``u_solver/table_memory/memory`` (estimates).
 
 Scan test
 ---------
@@ -722,8 +817,8 @@ parasitic estimates, which missed some routed paths by up to 37 ps (run
 from the routed wires, repairs slew and capacitance to 5% under their
 limits, setup to 10 ps and hold to 5 ps, legalizes only the new and resized
 cells, and routes only the changed nets again. A second round runs when the
-first leaves a miss. In run ``route-3`` one round added 11 cells and
-resized 6, and cleared 36 slew misses at SS and 38 at FF.
+first leaves a miss. In run ``route-4`` one round added 11 cells and
+resized 6, and left no slew or capacitance limit exceeded.
 
 The block is hardened as one flat level, with no hardened partition inside
 it. Flat timing across a hierarchy therefore does not apply, and every path
@@ -785,7 +880,8 @@ Core       200.880 x 167.400 33,627.3 um2
 ========== ================= ===============
 
 Both are at 1.2:1, and standard cells and macros took 51.94% of the core at
-the start of floorplanning (run ``place-1``).
+the start of floorplanning (run ``place-1``). On the final layout of run
+``route-4`` they take 58.71%.
 
 Verification
 ------------
@@ -794,16 +890,17 @@ The reference model and the self-checking testbench are written from
 *Interface of the defect screening engine*. The testbench reports three
 figures:
 
-======================== =================================== ================
+======================== =================================== ==================
 Figure                   Meaning                             Goal
-======================== =================================== ================
+======================== =================================== ==================
 ``beats_per_cycle``      Beats accepted per cycle while the  1.0
                          stream runs
 ``page_count_latency``   Worst cycle of ``page_count_valid`` At most 7 (6 by
                          after a page's last beat            design)
-``scan_cycles``          Cycles from the step end to the end About 270 with
-                         of the scan                         four lanes
-======================== =================================== ================
+``scan_cycles``          Cycles from the step end to the end About 530 with two
+                         of the scan                         lanes (533 in
+                                                             ``route-4``)
+======================== =================================== ==================
 
 The bench run or flow run that covers each fault found in the review of this
 plan is listed in *Design review of the plan*.
