@@ -22,7 +22,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout clean
+.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout clean
 
 synth:
 	$(ORFS) synth
@@ -142,6 +142,13 @@ rule-check:
 rule-damage:
 	ODB_FILE=$(FINAL)/6_final.odb DAMAGED_ODB=build/damaged.odb \
 		openroad -exit -no_splash tests/cases/damage_rules.tcl
+
+# The clock trunks routed alone on the global-route database, with every
+# other signal net removed, and the rule check of that route
+trunk-alone:
+	GRT_ODB=$(RESULTS)/5_1_grt.odb TRUNK_ODB=build/trunk_alone.odb NUM_CORES=$(NUM_CORES) \
+		openroad -exit -no_splash scripts/trunk_alone.tcl
+	ODB_FILE=build/trunk_alone.odb openroad -exit -no_splash scripts/rule_check.tcl
 
 # Insertion delay and skew of both clocks at each corner and mode
 clock-check:
