@@ -22,7 +22,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout clean
+.PHONY: synth floorplan place ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
 
 synth:
 	$(ORFS) synth
@@ -179,6 +179,15 @@ ci:
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory early
+
+# Timing model of each corner against the block's own timing on the final
+# database, with the parasitics and constraints of the views, one session
+# per corner as for the views
+model-compare:
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/model_compare.tcl RUN_LOG_NAME_STEM=6_model_compare_slow \
+		CORNERS=slow VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/model_compare.tcl RUN_LOG_NAME_STEM=6_model_compare_fast \
+		CORNERS=fast VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
 
 clean:
 	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT), \

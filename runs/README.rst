@@ -26,6 +26,8 @@ records below give the cause, the fix and the figures of each.
 * ``reset-random-1.rst``: the reset check from random start states, and two deleted resets
 * ``route-3.rst``: the halved M5 strap pitch, the lifted trunk guides and the ECO round
 * ``route-4.rst``: one make signoff from a clean checkout, which repeats route-3
+* ``trunk-alone-1.rst``: the clock trunks routed alone, the fourth attempt at the trunk rule
+* ``model-compare-1.rst``: the timing models against the block's own timing
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated.

@@ -8,20 +8,27 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 puts "views: $corner corner into $views"
 
-# Read the functional constraints without the port drivers, because a
-# timing model would count the clock port's driver into every arc and the
-# integrator's own drivers apply on top.
-rename set_driving_cell set_driving_cell_ignored
-proc set_driving_cell {args} {}
+# Read the functional constraints without the port drivers and output
+# loads. A timing model would count the clock port's driver into every arc,
+# and the output load into the port nets' parasitics, while the integrator's
+# own drivers and loads apply on top.
+foreach command {set_driving_cell set_load} {
+    rename $command ${command}_ignored
+    proc $command {args} {}
+}
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-rename set_driving_cell {}
-rename set_driving_cell_ignored set_driving_cell
+foreach command {set_driving_cell set_load} {
+    rename $command {}
+    rename ${command}_ignored $command
+}
 
-# Extract parasitics
+# Extract parasitics, and read them back for timing, since the extractor
+# alone leaves the timer without wire parasitics
 source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/defect_screen_$corner.spef
+read_spef $views/defect_screen_$corner.spef
 
 # Write the timing model of this corner
 write_timing_model -library_name defect_screen_$corner $views/defect_screen_$corner.lib
