@@ -165,8 +165,9 @@ that no M7 obstruction comes within half an opening of. The abstract with
 the openings, written from the final layout of run ``route-4``, leaves 794
 of 794 tracks free. ``make lef-whole-m7`` runs the same count on a copy of
 the abstract with M7 obstructed whole, and it fails as it must (0 of 794).
-The views that run ``route-4`` wrote itself still hold an abstract with M7
-obstructed whole, because the openings were added after that run. Write the
+The views that run ``route-4`` wrote hold an abstract with M7 obstructed
+whole, and the views of runs up to ``route-5`` hold timing models written
+without the wire parasitics (see Timing model against the block). Write the
 views again with ``make views`` before you use them.
 
 Supplies

@@ -27,6 +27,7 @@ records below give the cause, the fix and the figures of each.
 * ``route-3.rst``: the halved M5 strap pitch, the lifted trunk guides and the ECO round
 * ``route-4.rst``: one make signoff from a clean checkout, which repeats route-3
 * ``trunk-alone-1.rst``: the clock trunks routed alone, the fourth attempt at the trunk rule
+* ``route-5.rst``: make signoff of the head commit with the die area goal and the open M7 tracks in the abstract
 * ``model-compare-1.rst``: the timing models against the block's own timing
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
