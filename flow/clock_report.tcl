@@ -94,9 +94,11 @@ proc report_clock_tree {stage} {
             continue
         }
         dict incr counts cells
-        if {[string match hold* $name]} {
+        # Repair buffers take the hierarchy of the logic they sit in, so
+        # match the last name component, not the whole name
+        if {[regexp {(^|/)hold[0-9]+$} $name]} {
             dict incr counts hold
-        } elseif {[regexp {^(clkbuf|clkload|delaybuf|clone)} $name]} {
+        } elseif {[regexp {(^|/)(clkbuf|clkload|delaybuf|clone)[^/]*$} $name]} {
             dict incr counts clock
         }
     }
