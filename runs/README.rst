@@ -29,6 +29,7 @@ records below give the cause, the fix and the figures of each.
 * ``trunk-alone-1.rst``: the clock trunks routed alone, the fourth attempt at the trunk rule
 * ``route-5.rst``: make signoff of the head commit with the die area goal and the open M7 tracks in the abstract
 * ``model-compare-1.rst``: the timing models against the block's own timing
+* ``reset-random-2.rst``: the random-start reset check with a read of every register that has a reset value, and three deleted resets
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated.

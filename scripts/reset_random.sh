@@ -30,7 +30,7 @@ for macro in fakeram_256x64 fakeram_256x128; do
     models+=("$flow_home/platforms/asap7/verilog/$macro.v")
 done
 for file in "${rtl[@]}" "${models[@]}" tb/models/fakeregfile_128x64.v scripts/icg_model.v \
-    scripts/reset_xcheck.sv scripts/reset_random.sv; do
+    scripts/reset_random_stimulus.sv scripts/reset_random.sv; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -49,7 +49,7 @@ if ! verilator --binary --timing -j 2 --timescale 1ps/1ps \
     --x-initial unique --x-assign unique \
     --top-module reset_random --Mdir "$work/obj" -o reset_random \
     "$work/waivers.vlt" "${rtl[@]}" "${models[@]}" tb/models/fakeregfile_128x64.v \
-    scripts/icg_model.v scripts/reset_xcheck.sv scripts/reset_random.sv \
+    scripts/icg_model.v scripts/reset_random_stimulus.sv scripts/reset_random.sv \
     > "$work/build.log" 2>&1; then
     grep -E '%(Error|Warning)' "$work/build.log" | head -n 20 || tail -n 20 "$work/build.log"
     fail "build, see $work/build.log"
@@ -57,7 +57,8 @@ fi
 echo "reset_random: built in $((SECONDS - start_time)) s, log in $work/build.log"
 
 # Run each seed
-echo "reset_random: running seeds 1 to $seeds on the stimulus of reset_xcheck.sv (both resets at their minimum length, quiet inputs, one ID read)"
+echo "reset_random: running seeds 1 to $seeds (both resets at their minimum length, 400 quiet cycles,"
+echo "reset_random: then one read of every register that has a reset value)"
 failed_runs=0
 for seed in $(seq 1 "$seeds"); do
     trace=$work/trace_$seed.txt
@@ -70,30 +71,40 @@ for seed in $(seq 1 "$seeds"); do
     if [ "$status" -eq 124 ]; then
         echo "reset_random: seed $seed ran past $run_limit s"
         failed_runs=$((failed_runs + 1))
-    elif [ "$status" -ne 0 ] || ! grep -q '^reset_xcheck: PASS' "$log"; then
+    elif [ "$status" -ne 0 ] || ! grep -q '^reset_random_stimulus: PASS' "$log" \
+        || grep -q '^reset_random_stimulus: FAIL\|%Error\|%Fatal' "$log"; then
         echo "reset_random: seed $seed failed (exit status $status, $cycles cycles recorded, log $log)"
-        grep -m 1 'reset_xcheck: error\|%Error' "$log" | sed 's/^/  /' || true
+        {
+            grep -m 1 'reset_random_stimulus: error' "$log"
+            grep -m 1 '^reset_random_stimulus: FAIL\|%Error' "$log"
+        } | sed 's/^/  /' || true
         failed_runs=$((failed_runs + 1))
     else
-        echo "reset_random: seed $seed completed, $cycles cycles recorded"
+        echo "reset_random: seed $seed completed, $cycles cycles recorded, $(sed -n 's/^reset_random_stimulus: PASS (\([0-9]*\) registers.*/\1/p' "$log") registers at their reset values"
     fi
 done
 
 # Compare the traces
-echo "reset_random: comparing page_count_valid, rec_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,"
-echo "reset_random: s_axi_arready, s_axi_rvalid, s_axi_bresp and s_axi_rresp in every clk cycle from the"
-echo "reset_random: first edge after both resets are released. Data outputs are not compared, because"
-echo "reset_random: memory contents and data registers are not reset."
+echo "reset_random: comparing the nine control outputs in every clk cycle from the first edge after both"
+echo "reset_random: resets are released, s_axi_rdata while s_axi_rvalid is high, rec_data while rec_valid"
+echo "reset_random: is high, and the page_count_ outputs while page_count_valid is high"
 compare_status=0
 python3 - "$work" "$seeds" << 'EOF' || compare_status=$?
 import os
+import re
 import sys
 
 work, seeds = sys.argv[1], int(sys.argv[2])
 names = ["page_count_valid", "rec_valid", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
-         "s_axi_arready", "s_axi_rvalid", "s_axi_bresp", "s_axi_rresp"]
+         "s_axi_arready", "s_axi_rvalid", "s_axi_bresp", "s_axi_rresp",
+         "s_axi_rdata", "rec_data", "page_count_value", "page_count_plane", "page_count_layer",
+         "page_count_string", "page_count_page_type", "page_count_step"]
+widths = [1] * 7 + [2, 2]
+digits = [8, 16, 5, 1, 2, 1, 1, 2]
+patterns = [re.compile(f"[01]{{{width}}}") for width in widths]
+patterns += [re.compile(f"-|[0-9a-f]{{{count}}}") for count in digits]
 
-# Read each trace and the unreset data seen at its start
+# Read each trace and the unreset data seen at its start, refusing any line not understood
 traces = {}
 starts = {}
 for seed in range(1, seeds + 1):
@@ -102,32 +113,44 @@ for seed in range(1, seeds + 1):
         print(f"reset_random: seed {seed} left no trace")
         sys.exit(2)
     rows = {}
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         fields = line.split()
-        if line.startswith("# start"):
+        if line.startswith("# start") and len(fields) == 4 and seed not in starts:
             starts[seed] = " ".join(fields[2:])
-        elif fields and not line.startswith("#"):
+            continue
+        if line.startswith("# clk_edge") and number == 1:
+            continue
+        if (len(fields) == len(names) + 1 and fields[0].isdigit() and int(fields[0]) not in rows
+                and all(pattern.fullmatch(field) for pattern, field in zip(patterns, fields[1:]))):
             rows[int(fields[0])] = fields[1:]
+            continue
+        print(f"reset_random: seed {seed} trace line {number} not understood: {line.rstrip()}")
+        sys.exit(2)
     if not rows:
         print(f"reset_random: seed {seed} recorded no cycles")
         sys.exit(2)
     traces[seed] = rows
 
 # Fail unless the seeds really gave different starting values
-if len(set(starts.values())) < len(traces) or len(starts) < len(traces):
+if len(starts) < len(traces) or len(set(starts.values())) < len(traces):
     print("reset_random: the seeds did not give distinct start values of s_axi_rdata and rec_data, so the random start is not working")
     sys.exit(2)
 
 reference = 1
 differing = 0
 compared = 0
+beats = {"s_axi_rdata": 0, "rec_data": 0, "page_count_value": 0}
 for seed in sorted(traces):
     if seed == reference:
         continue
     first = None
     for edge in sorted(set(traces[reference]) & set(traces[seed])):
         compared += 1
-        if traces[reference][edge] != traces[seed][edge] and first is None:
+        ours, theirs = traces[reference][edge], traces[seed][edge]
+        for name in beats:
+            if ours[names.index(name)] != "-" and theirs[names.index(name)] != "-":
+                beats[name] += 1
+        if ours != theirs and first is None:
             first = edge
     if first is not None:
         ours, theirs = traces[reference][first], traces[seed][first]
@@ -140,7 +163,9 @@ for seed in sorted(traces):
         differing += 1
 
 print(f"reset_random: {len(traces)} traces, {compared} cycle pairs compared, {differing} seeds differ from seed {reference}")
-sys.exit(1 if differing else 0)
+print(f"reset_random: data compared in {beats['s_axi_rdata']} cycle pairs with s_axi_rvalid high, "
+      f"{beats['rec_data']} with rec_valid high and {beats['page_count_value']} with page_count_valid high")
+sys.exit(3 if differing else 0)
 EOF
 
 # Report
@@ -149,7 +174,7 @@ reasons=()
 [ "$failed_runs" -eq 0 ] || reasons+=("$failed_runs of $seeds runs failed")
 case $compare_status in
     0) ;;
-    1) reasons+=("control outputs depend on the random start") ;;
+    3) reasons+=("outputs depend on the random start") ;;
     *) reasons+=("traces could not be compared") ;;
 esac
 if [ "${#reasons[@]}" -ne 0 ]; then

@@ -4,8 +4,7 @@
 
 module reset_random;
 
-    // Stimulus and ports of the four-state check, unchanged
-    reset_xcheck xcheck ();
+    reset_random_stimulus stimulus ();
 
     int trace_file = 0;
     string trace_name;
@@ -21,12 +20,13 @@ module reset_random;
             $display("reset_random: cannot open %s", trace_name);
             $fatal(1);
         end
-        $fwrite(trace_file, "# clk_edge page_count_valid rec_valid awready wready bvalid arready rvalid bresp rresp\n");
+        $fwrite(trace_file, "# clk_edge page_count_valid rec_valid awready wready bvalid arready rvalid bresp rresp");
+        $fwrite(trace_file, " rdata rec_data page_count_value plane layer string page_type step\n");
     end
 
     // Start at the first clk edge with both reset pins high
-    always @(posedge xcheck.clk) begin
-        if (xcheck.rst_n && xcheck.axi_aresetn) begin
+    always @(posedge stimulus.clk) begin
+        if (stimulus.rst_n && stimulus.axi_aresetn) begin
             released <= 1'b1;
         end
     end
@@ -35,24 +35,45 @@ module reset_random;
     initial begin
         #1;
         if (trace_file != 0) begin
-            $fwrite(trace_file, "# start %h %h\n", xcheck.s_axi_rdata, xcheck.rec_data);
+            $fwrite(trace_file, "# start %h %h\n", stimulus.s_axi_rdata, stimulus.rec_data);
         end
     end
 
-    // Record the control outputs once per clk cycle, between the edges
-    always @(negedge xcheck.clk) begin
+    // Record the control outputs once per clk cycle, between the edges, and
+    // each data output only while its valid is high (a dash otherwise)
+    string read_data;
+    string record_data;
+    string page_count;
+
+    always @(negedge stimulus.clk) begin
         if (released && trace_file != 0) begin
-            $fwrite(trace_file, "%0d %b %b %b %b %b %b %b %b %b\n",
-                xcheck.core_edges,
-                xcheck.page_count_valid,
-                xcheck.rec_valid,
-                xcheck.s_axi_awready,
-                xcheck.s_axi_wready,
-                xcheck.s_axi_bvalid,
-                xcheck.s_axi_arready,
-                xcheck.s_axi_rvalid,
-                xcheck.s_axi_bresp,
-                xcheck.s_axi_rresp);
+            read_data = stimulus.s_axi_rvalid ? $sformatf("%h", stimulus.s_axi_rdata) : "-";
+            record_data = stimulus.rec_valid ? $sformatf("%h", stimulus.rec_data) : "-";
+            if (stimulus.page_count_valid) begin
+                page_count = $sformatf("%h %h %h %h %h %h",
+                    stimulus.page_count_value,
+                    stimulus.page_count_plane,
+                    stimulus.page_count_layer,
+                    stimulus.page_count_string,
+                    stimulus.page_count_page_type,
+                    stimulus.page_count_step);
+            end else begin
+                page_count = "- - - - - -";
+            end
+            $fwrite(trace_file, "%0d %b %b %b %b %b %b %b %b %b %s %s %s\n",
+                stimulus.core_edges,
+                stimulus.page_count_valid,
+                stimulus.rec_valid,
+                stimulus.s_axi_awready,
+                stimulus.s_axi_wready,
+                stimulus.s_axi_bvalid,
+                stimulus.s_axi_arready,
+                stimulus.s_axi_rvalid,
+                stimulus.s_axi_bresp,
+                stimulus.s_axi_rresp,
+                read_data,
+                record_data,
+                page_count);
             $fflush(trace_file);
         end
     end
