@@ -680,10 +680,10 @@ ones, and the ECO round repairs what is left. Every hold buffer is a
 ``BUFx2_ASAP7_75t_L`` named ``hold`` and a number, in the hierarchy of the
 logic it was inserted into. The final layout of run ``route-4`` holds 13,479
 of them, as many as the repairs report inserting (12,658 after the clock
-tree, 814 after global routing and 7 in the ECO round). The count that the
-flow prints after each step takes only the buffers at the top of the
-hierarchy (10,320 after global routing in ``route-4``), so use the repairs'
-reports instead.
+tree, 814 after global routing and 7 in the ECO round). The flow prints the
+count after the clock tree and after global routing, matching the last
+component of each name, and its figures equal the repairs' (12,658 and
+13,472 in run ``release-1.0``).
 
 Each buffer is assigned below by the pins that its output reaches through
 further buffers and inverters:

@@ -159,7 +159,7 @@ estimate_parasitics -placement
 proc hold_buffers {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match hold* [$inst getName]]} {
+        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
             incr count
         }
     }
