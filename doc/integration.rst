@@ -32,7 +32,7 @@ block's registers equals that at the registers of the compare unit and the
 sequencer, because every port budget below counts from that mean arrival.
 The table gives the clock arrival at the block's registers and macros,
 measured from each clock pin on the extracted parasitics of the final layout
-by the project's clock check (run ``route-4``). The ``clk`` figures cover
+by the project's clock check (run ``release-1.0``). The ``clk`` figures cover
 13,780 registers and 10 macro clock pins, and the ``axi_aclk`` figures 150
 registers. Functional and shift mode give the same figures. Balance your
 tree to the mean.
@@ -162,13 +162,13 @@ edges and the ``VDD`` and ``VSS`` straps on M9.
 
 ``make lef-tracks`` reads the abstract back and counts the reserved tracks
 that no M7 obstruction comes within half an opening of. The abstract with
-the openings, written from the final layout of run ``route-4``, leaves 794
-of 794 tracks free. ``make lef-whole-m7`` runs the same count on a copy of
+the openings, written from the final layout of run ``release-1.0``, leaves
+794 of 794 tracks free. ``make lef-whole-m7`` runs the same count on a copy of
 the abstract with M7 obstructed whole, and it fails as it must (0 of 794).
-The views that run ``route-4`` wrote hold an abstract with M7 obstructed
-whole, and the views of runs up to ``route-5`` hold timing models written
-without the wire parasitics (see Timing model against the block). Write the
-views again with ``make views`` before you use them.
+Use the views of run ``release-1.0`` or later. The views of ``route-4`` hold
+an abstract with M7 obstructed whole, and the views of runs up to
+``route-5`` hold timing models written without the wire parasitics (see
+Timing model against the block).
 
 Supplies
 --------
@@ -181,7 +181,7 @@ core. Connect your grid to them along their length.
 The block holds its static IR drop to 2% of the supply, measured from its M9
 pins, with the macro powers of the specification (3 mW for each 256x64
 macro, 5 mW for each 256x128 and 2.5 mW for the register file). On the
-final layout of run ``route-4`` the worst drop at 0.7 V is 1.6983%
+final layout of run ``release-1.0`` the worst drop at 0.7 V is 1.6983%
 (11.9 mV) on ``VDD`` and 1.5786% (11.1 mV) on ``VSS``, both at the register
 file ``u_solver/table_memory/memory``, and the block draws 83.35 mW on the
 testbench's workload at TT. All of these are estimates, because the macro
@@ -217,16 +217,17 @@ routed and powered against it.
 
 The sign-off configuration lists the three cells as macros, and the block's
 DRC and LVS took them as black boxes, represented by their LEF pins (run
-``route-4``). DRC ran the kit's rule deck on 72 of the
-die's 357 windows and found no violation, leaving out 53,610 markers of 16
-rules that the kit's stock blocks break as well. LVS traced the metal and
-vias of the GDS to the cells' pins and found no short and no open, but
-extracted no device, because the kit has no LVS deck. Run both again on the
+``release-1.0``). DRC ran the kit's rule deck on 72 of the die's 357
+windows and found no violation, leaving out 53,610 markers of 16 rules that
+the kit's stock blocks break as well. Four more samples of 72 windows,
+drawn with other seeds on the same layout, found no violation either. LVS
+traced the metal and vias of the GDS to the cells' pins and found no short
+and no open, but extracted no device, because the kit has no LVS deck. Run both again on the
 chip with the real macros in place.
 
 Every figure that rests on the macros' models is an estimate until the real
 macros are characterized. These are the power and IR drop above and the
-timing at the macros, which is signed off on the typical Liberty with its
+timing at the macros, which is judged on the typical Liberty with its
 delays derated by 10%.
 
 Test mode
@@ -263,8 +264,10 @@ Pin order                Pins of each edge in order, with layer and     ``defect
                          place
 ======================== ============================================== ==================
 
-The block is not signed off yet. The runs table says which figures the
-views of each run rest on.
+The hand-off views are those of run ``release-1.0``, release 1.0 of the
+block. The block is not signed off, because the clock trunks leave M6 and
+M7 in 1,441 short pieces, which the project's rule check counts as a miss.
+The runs table says which figures the views of each run rest on.
 
 Timing model against the block
 ------------------------------
@@ -277,7 +280,8 @@ before and the hold after the capturing edge, for outputs the latest and
 earliest arrival at the 10 fF of the constraints, and the model's clock
 tree paths against the earliest and latest register clock arrival. The
 figures were taken on the final layout of run ``route-4`` with the views
-written as ``make views`` now writes them (run ``model-compare-1``).
+written as ``make views`` now writes them (run ``model-compare-1``), and the
+views of run ``release-1.0`` gave every figure again.
 
 ===========================  ======  ======  ======  ======  ======  ======
 Ports, check                 SS      SS      SS      FF      FF      FF
@@ -347,7 +351,7 @@ to keep:
 * Wait for the step summary records of all four planes before you end the
   next step. A step end that comes earlier is ignored and counted in
   ``STEP_OVERRUNS``. With the block's two classifier lanes the scans end
-  533 cycles after the step end (run ``route-4``), and the summaries follow
+  533 cycles after the step end (run ``release-1.0``), and the summaries follow
   after the time the records spend in the link.
 * Mark the last step of a block with ``sweep_last`` and give the block in
   ``sweep_block`` with it.

@@ -77,7 +77,10 @@ With ``LANES`` = 4 the plan comes to about 50,000 cells, and hold repair at
 the macro inputs was expected to add about 2,500 buffers. The block is built
 with ``LANES`` = 2, two classifier lanes that each scan two planes in turn
 (see Sizing). Its final layout has 75,345 cells, 13,479 of them hold buffers
-(run ``route-4``, see Hold buffers).
+(run ``route-4``, see Hold buffers). Runs ``route-5`` and ``release-1.0``
+rebuilt the same routed database from clean clones, and every figure came
+out equal, so the figures of ``route-4`` in this specification are also
+those of release 1.0.
 
 Ingest and the page count
 -------------------------

@@ -30,6 +30,9 @@ records below give the cause, the fix and the figures of each.
 * ``route-5.rst``: make signoff of the head commit with the die area goal and the open M7 tracks in the abstract
 * ``model-compare-1.rst``: the timing models against the block's own timing
 * ``reset-random-2.rst``: the random-start reset check with a read of every register that has a reset value, and three deleted resets
+* ``release-1.0.rst``: make signoff of the release commit, the release bars and four more drc draws
 
-``signoff.csv`` holds the main figures of the last full sign-off run. It is
-written by ``signoff run --record`` and committed as it was generated.
+``signoff.csv`` holds the main figures of a full sign-off run. It is
+written by ``signoff run --record`` and committed as it was generated. It
+was last written from the layout of ``route-4``, whose figures ``route-5``
+and ``release-1.0`` repeat.
