@@ -73,7 +73,8 @@ Sign-off
 The drc check of this run judged 72 of the die's 357 windows, as it does by
 default, and passed. Power and IR drop are estimates, because the macros
 are abstract SRAM models. The lock check has nothing to compare in a clone
-that stands alone, so it is not applicable there. Every figure equals that
+that stands alone, so it is not applicable there. In the project's own
+checkout, ``signoff run --only lock`` passed (2 of 2 items) after the run. Every figure equals that
 of ``route-4`` and ``route-5``, so ``runs/signoff.csv``, which ``route-4``
 wrote, still holds them.
 
