@@ -22,7 +22,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
+.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
 
 synth:
 	$(ORFS) synth
@@ -164,6 +164,17 @@ trunk-windows:
 	ODB_FILE=$(RESULTS)/5_1_grt.odb ROUTE_DRC=build/trunk_windows_drc.rpt \
 		openroad -exit -no_splash scripts/trunk_windows.tcl
 	ODB_FILE=build/trunk_windows.odb openroad -exit -no_splash scripts/rule_check.tcl
+
+# Via landing of every trunk pin on the clock-tree database, by the whole
+# stack from M1 to M6 (flow/trunk_stack.tcl); fails on a pin without one
+trunk-landing:
+	ODB_FILE=$(RESULTS)/4_cts.odb LANDING_GATE=1 openroad -exit -no_splash scripts/trunk_windows.tcl
+
+# The landing check with a power shape laid over one pin's window on each
+# layer in turn, and with the pin's cell moved under an M6 strap pair: each
+# case must come out blocked at its layer
+landing-blocked:
+	ODB_FILE=$(RESULTS)/4_cts.odb openroad -exit -no_splash tests/cases/landing_blocked.tcl
 
 # Insertion delay and skew of both clocks at each corner and mode
 clock-check:

@@ -175,5 +175,16 @@ estimate_parasitics -placement
 puts "post_cts: after repair, [hold_buffers] hold buffers"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Move the tree cells whose trunk pins have no via landing under the power
+# straps, then check timing against the figures above
+source $::env(PROJECT_ROOT)/flow/trunk_clear.tcl
+trunk_clear::run
+estimate_parasitics -placement
+puts "post_cts: after the trunk landing moves"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 global_connect
 report_clock_tree post_cts

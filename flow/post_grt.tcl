@@ -79,3 +79,7 @@ write_guides $::env(RESULTS_DIR)/route.guide
 
 source $::env(PROJECT_ROOT)/flow/clock_report.tcl
 report_clock_tree post_grt
+
+# Every trunk pin still has a via landing after the repairs
+source $::env(PROJECT_ROOT)/flow/trunk_clear.tcl
+trunk_clear::gate post_grt

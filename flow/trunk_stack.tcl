@@ -1,0 +1,352 @@
+# Via stacks from trunk pins to M6
+#
+# A clock trunk runs on M6 and M7 only. From each of its pins on M1 it
+# drops by a via stack that must stay inside the pin's stub window: the
+# pin's box grown by 0.25 um, as in the manufacturability rule check. A pin
+# has a landing when vias VIA12 to VIA56 fit in the window on the layers'
+# tracks, joined on each layer in its preferred direction, with every metal
+# shape on M2 to M6 clear of that layer's power wiring by the layer's
+# minimum spacing, and the M2 to M5 shapes inside the window.
+#
+# stack_setup reads the tracks, vias and power wiring of the loaded block.
+# pin_stack returns {ok stack} for a landing, where stack lists the via
+# centres from VIA12 to VIA56, or {LAYER {}} with the first layer on which
+# no part of the stack could be placed (M6 where only the M6 end of VIA56
+# meets a strap).
+
+namespace eval trunk_stack {
+    variable bin 2000
+    variable layers {M2 M3 M4 M5 M6}
+    variable vias {VIA12 VIA23 VIA34 VIA45 VIA56}
+}
+
+# Track coordinates of a layer across its preferred direction
+proc trunk_stack::tracks {block layer} {
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "trunk_stack: no tracks on [$layer getName]"
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        return [lsort -integer -unique [$grid getGridY]]
+    }
+    return [lsort -integer -unique [$grid getGridX]]
+}
+
+proc trunk_stack::add_shape {name x1 y1 x2 y2} {
+    variable bin
+    variable shapes
+    set rect [list $x1 $y1 $x2 $y2]
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            dict lappend shapes($name) "$bx,$by" $rect
+        }
+    }
+}
+
+proc trunk_stack::stack_setup {block} {
+    variable layers
+    variable vias
+    variable shapes
+    variable spacing
+    variable via_box
+    variable track
+    variable dbu
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    array unset shapes
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        set spacing($name) [$layer getSpacing]
+        set shapes($name) [dict create]
+        set track($name) [tracks $block $layer]
+    }
+    # Metal boxes of each via, by layer
+    foreach name $vias {
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+            error "trunk_stack: no via $name"
+        }
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "ROUTING"} {
+                set via_box($name,[$layer getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    # Power wiring: straps, rails and the metal of the grid's vias
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getTechVia]
+                    }
+                    lassign [$box getViaXY] vx vy
+                    foreach part [$via getBoxes] {
+                        set name [[$part getTechLayer] getName]
+                        if {$name in $layers} {
+                            add_shape $name [expr {$vx + [$part xMin]}] [expr {$vy + [$part yMin]}] \
+                                [expr {$vx + [$part xMax]}] [expr {$vy + [$part yMax]}]
+                            incr count
+                        }
+                    }
+                } else {
+                    set name [[$box getTechLayer] getName]
+                    if {$name in $layers} {
+                        add_shape $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                        incr count
+                    }
+                }
+            }
+        }
+    }
+    if {!$count} {
+        error "trunk_stack: no power wiring on M2 to M6"
+    }
+    return $count
+}
+
+# Power shapes of a layer near a box
+proc trunk_stack::near {name x1 y1 x2 y2} {
+    variable bin
+    variable shapes
+    set found {}
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            if {[dict exists $shapes($name) "$bx,$by"]} {
+                lappend found {*}[dict get $shapes($name) "$bx,$by"]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# A rectangle keeps the layer's spacing from the listed power shapes
+proc trunk_stack::clear {rect obstacles space} {
+    lassign $rect x1 y1 x2 y2
+    foreach obstacle $obstacles {
+        lassign $obstacle ox1 oy1 ox2 oy2
+        if {$x1 < $ox2 + $space && $ox1 < $x2 + $space && $y1 < $oy2 + $space && $oy1 < $y2 + $space} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc trunk_stack::inside {rect window} {
+    lassign $rect x1 y1 x2 y2
+    lassign $window wx1 wy1 wx2 wy2
+    return [expr {$x1 >= $wx1 && $y1 >= $wy1 && $x2 <= $wx2 && $y2 <= $wy2}]
+}
+
+# Bounding box of two via boxes on one layer, at two centres
+proc trunk_stack::joined {lower upper layer p q} {
+    variable via_box
+    lassign $via_box($lower,$layer) a1 b1 a2 b2
+    lassign $via_box($upper,$layer) c1 d1 c2 d2
+    lassign $p px py
+    lassign $q qx qy
+    return [list [expr {min($px + $a1, $qx + $c1)}] [expr {min($py + $b1, $qy + $d1)}] \
+                 [expr {max($px + $a2, $qx + $c2)}] [expr {max($py + $b2, $qy + $d2)}]]
+}
+
+proc trunk_stack::in_range {values low high} {
+    set found {}
+    foreach value $values {
+        if {$value >= $low && $value <= $high} {
+            lappend found $value
+        }
+    }
+    return $found
+}
+
+# Landing of a pin given by its M1 rectangles. The window is their bounding
+# box grown by 0.25 um.
+proc trunk_stack::pin_stack {rects {fast 0}} {
+    variable via_box
+    variable track
+    variable spacing
+    variable dbu
+    set margin [expr {round(0.25 * $dbu)}]
+    set x1 inf; set y1 inf; set x2 -inf; set y2 -inf
+    foreach rect $rects {
+        lassign $rect a b c d
+        set x1 [expr {min($x1, $a)}]; set y1 [expr {min($y1, $b)}]
+        set x2 [expr {max($x2, $c)}]; set y2 [expr {max($y2, $d)}]
+    }
+    set window [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    lassign $window wx1 wy1 wx2 wy2
+    set obstacles [dict create]
+    foreach name {M2 M3 M4 M5 M6} {
+        set grow [expr {$spacing($name) + 200}]
+        dict set obstacles $name [near $name [expr {max(0, $wx1 - $grow)}] [expr {max(0, $wy1 - $grow)}] \
+            [expr {$wx2 + $grow}] [expr {$wy2 + $grow}]]
+    }
+    # With fast set, give up at once when no M6 track in the window keeps
+    # the M6 end of a VIA56 clear of the M6 straps (the deepest layer is
+    # then not searched)
+    if {$fast} {
+        lassign $via_box(VIA56,M6) g1 h1 g2 h2
+        set m6_free 0
+        set m5_in [in_range $track(M5) $wx1 $wx2]
+        foreach y [in_range $track(M6) $wy1 $wy2] {
+            foreach x $m5_in {
+                if {[clear [list [expr {$x + $g1}] [expr {$y + $h1}] [expr {$x + $g2}] [expr {$y + $h2}]] \
+                        [dict get $obstacles M6] $spacing(M6)]} {
+                    set m6_free 1
+                    break
+                }
+            }
+            if {$m6_free} {
+                break
+            }
+        }
+        if {!$m6_free} {
+            return [list M6 {}]
+        }
+    }
+    set m2_tracks [in_range $track(M2) $wy1 $wy2]
+    set m3_tracks [in_range $track(M3) $wx1 $wx2]
+    set m4_tracks [in_range $track(M4) $wy1 $wy2]
+    set m5_tracks [in_range $track(M5) $wx1 $wx2]
+    set m6_tracks [in_range $track(M6) $wy1 $wy2]
+
+    # VIA12 inside an M1 rectangle, on an M2 track
+    lassign $via_box(VIA12,M1) e1 f1 e2 f2
+    set level {}
+    set m3_extra {}
+    foreach rect $rects {
+        lassign $rect a b c d
+        if {$c - $a < $e2 - $e1 || $d - $b < $f2 - $f1} {
+            continue
+        }
+        set xs [in_range $m3_tracks [expr {$a - $e1}] [expr {$c - $e2}]]
+        lappend xs [expr {($a + $c) / 2}]
+        foreach y [in_range $m2_tracks [expr {$b - $f1}] [expr {$d - $f2}]] {
+            foreach x $xs {
+                lappend level [list $x $y]
+            }
+        }
+        lappend m3_extra [expr {($a + $c) / 2}]
+    }
+    if {![llength $level]} {
+        return [list M1 {}]
+    }
+    set cx [expr {($wx1 + $wx2) / 2}]
+    set cy [expr {($wy1 + $wy2) / 2}]
+    set m3_tracks [by_distance [concat $m3_tracks $m3_extra] $cx]
+
+    # Each step: the layer, the via below and above, and the candidate
+    # coordinates of the next via along the layer's preferred direction,
+    # nearest the middle of the window first
+    variable steps [list \
+        [list M2 VIA12 VIA23 x $m3_tracks] \
+        [list M3 VIA23 VIA34 y [by_distance $m4_tracks $cy]] \
+        [list M4 VIA34 VIA45 x [by_distance $m5_tracks $cx]] \
+        [list M5 VIA45 VIA56 y [by_distance $m6_tracks $cy]]]
+    variable context [list $window $obstacles]
+    variable visited
+    array unset visited
+    variable deepest 0
+    variable m5_clear 0
+    foreach p [lsort -unique $level] {
+        set path [descend 0 $p]
+        if {$path ne ""} {
+            return [list ok $path]
+        }
+    }
+    variable deepest
+    variable m5_clear
+    set name [lindex $steps $deepest 0]
+    return [list [expr {$name eq "M5" && $m5_clear ? "M6" : $name}] {}]
+}
+
+proc trunk_stack::by_distance {values middle} {
+    return [lmap item [lsort -integer -index 0 [lmap value [lsort -integer -unique $values] \
+        {list [expr {abs($value - $middle)}] $value}]] {lindex $item 1}]
+}
+
+# Depth-first search for the rest of a stack from the via at p on step k
+proc trunk_stack::descend {k p} {
+    variable steps
+    variable context
+    variable visited
+    variable deepest
+    variable m5_clear
+    variable spacing
+    variable via_box
+    if {$k == [llength $steps]} {
+        return [list $p]
+    }
+    if {[info exists visited($k,$p)]} {
+        return ""
+    }
+    set visited($k,$p) 1
+    set deepest [expr {max($deepest, $k)}]
+    lassign $context window obstacles
+    lassign [lindex $steps $k] name lower upper axis candidates
+    set obstacle_list [dict get $obstacles $name]
+    lassign $p px py
+    foreach c $candidates {
+        set q [expr {$axis eq "x" ? [list $c $py] : [list $px $c]}]
+        set rect [joined $lower $upper $name $p $q]
+        if {![inside $rect $window] || ![clear $rect $obstacle_list $spacing($name)]} {
+            continue
+        }
+        # VIA56 also needs its M6 end clear of the M6 straps
+        if {$upper eq "VIA56"} {
+            set m5_clear 1
+            lassign $via_box(VIA56,M6) g1 h1 g2 h2
+            lassign $q qx qy
+            set top [list [expr {$qx + $g1}] [expr {$qy + $h1}] [expr {$qx + $g2}] [expr {$qy + $h2}]]
+            if {![clear $top [dict get $obstacles M6] $spacing(M6)]} {
+                continue
+            }
+        }
+        set rest [descend [expr {$k + 1}] $q]
+        if {$rest ne ""} {
+            return [concat [list $p] $rest]
+        }
+    }
+    return ""
+}
+
+# M1 rectangles of an instance pin, for the instance at a given place and
+# orientation
+proc trunk_stack::pin_rects {iterm {x ""} {y ""} {orient ""}} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$x eq ""} {
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+    }
+    set w [$master getWidth]
+    set h [$master getHeight]
+    set rects {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M1"} {
+                continue
+            }
+            set a [$box xMin]; set b [$box yMin]; set c [$box xMax]; set d [$box yMax]
+            switch $orient {
+                R0 { set r [list $a $b $c $d] }
+                MX { set r [list $a [expr {$h - $d}] $c [expr {$h - $b}]] }
+                MY { set r [list [expr {$w - $c}] $b [expr {$w - $a}] $d] }
+                R180 { set r [list [expr {$w - $c}] [expr {$h - $d}] [expr {$w - $a}] [expr {$h - $b}]] }
+                default { error "trunk_stack: orientation $orient of [$inst getName]" }
+            }
+            lassign $r a b c d
+            lappend rects [list [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+        }
+    }
+    if {![llength $rects]} {
+        error "trunk_stack: [$inst getName]/[[$iterm getMTerm] getName] has no M1 shape"
+    }
+    return $rects
+}
