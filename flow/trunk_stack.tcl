@@ -4,9 +4,12 @@
 # drops by a via stack that must stay inside the pin's stub window: the
 # pin's box grown by 0.25 um, as in the manufacturability rule check. A pin
 # has a landing when vias VIA12 to VIA56 fit in the window on the layers'
-# tracks, joined on each layer in its preferred direction, with every metal
-# shape on M2 to M6 clear of that layer's power wiring by the layer's
-# minimum spacing, and the M2 to M5 shapes inside the window.
+# tracks, joined on each layer in its preferred direction and grown to the
+# layer's minimum area, with every metal shape on M2 to M6 clear of that
+# layer's power wiring by the layer's spacing (from its spacing table for
+# wide shapes, 0.072 um beside the M5 and M6 straps), and the M2 to M5
+# shapes inside the window by a wide shape's spacing, since the trunk route
+# closes the lower layers outside the windows with wide obstructions.
 #
 # stack_setup reads the tracks, vias and power wiring of the loaded block.
 # pin_stack returns {ok stack} for a landing, where stack lists the via
@@ -35,7 +38,10 @@ proc trunk_stack::tracks {block layer} {
 proc trunk_stack::add_shape {name x1 y1 x2 y2} {
     variable bin
     variable shapes
-    set rect [list $x1 $y1 $x2 $y2]
+    variable wire_width
+    # Keep with each power shape the spacing that a wire of the layer needs
+    set width [expr {max($wire_width($name), min($x2 - $x1, $y2 - $y1))}]
+    set rect [list $x1 $y1 $x2 $y2 [spacing_for $name $width]]
     for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
         for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
             dict lappend shapes($name) "$bx,$by" $rect
@@ -51,12 +57,18 @@ proc trunk_stack::stack_setup {block} {
     variable via_box
     variable track
     variable dbu
+    variable min_area
+    variable horizontal
+    variable wire_width
     set tech [ord::get_db_tech]
     set dbu [$block getDbUnitsPerMicron]
     array unset shapes
     foreach name $layers {
         set layer [$tech findLayer $name]
         set spacing($name) [$layer getSpacing]
+        set wire_width($name) [$layer getWidth]
+        set min_area($name) [expr {round([$layer getArea] * $dbu * $dbu)}]
+        set horizontal($name) [expr {[$layer getDirection] eq "HORIZONTAL"}]
         set shapes($name) [dict create]
         set track($name) [tracks $block $layer]
     }
@@ -126,16 +138,62 @@ proc trunk_stack::near {name x1 y1 x2 y2} {
     return [lsort -unique $found]
 }
 
-# A rectangle keeps the layer's spacing from the listed power shapes
-proc trunk_stack::clear {rect obstacles space} {
+# Spacing on a layer between shapes whose wider one is width wide: the
+# layer's spacing table where it has one (on M4 to M6 a shape wider than
+# the wire, such as a strap or a wide via pad, needs 0.072 um), else its
+# minimum spacing
+proc trunk_stack::spacing_for {name width} {
+    variable spacing
+    variable table
+    if {![info exists table($name,$width)]} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set value $spacing($name)
+        if {[$layer hasV55SpacingRules]} {
+            set value [expr {max($value, [$layer findV55Spacing $width 0])}]
+        }
+        set table($name,$width) $value
+    }
+    return $table($name,$width)
+}
+
+# Spacing of a wire from the edge of its window. The trunk route closes the
+# layers outside the windows with wide routing obstructions, which take the
+# spacing of a wide shape (0.072 um on M4 and M5).
+proc trunk_stack::edge_spacing {name} {
+    return [spacing_for $name 1000]
+}
+
+# A rectangle of a layer keeps from each listed power shape the spacing
+# kept with that shape (the stack's own shapes are as narrow as the wire)
+proc trunk_stack::clear {rect obstacles name} {
     lassign $rect x1 y1 x2 y2
     foreach obstacle $obstacles {
-        lassign $obstacle ox1 oy1 ox2 oy2
+        lassign $obstacle ox1 oy1 ox2 oy2 space
         if {$x1 < $ox2 + $space && $ox1 < $x2 + $space && $y1 < $oy2 + $space && $oy1 < $y2 + $space} {
             return 0
         }
     }
     return 1
+}
+
+# A layer's shape grown along the layer's direction, evenly at both ends,
+# to the layer's minimum area, as the router extends it
+proc trunk_stack::min_area_rect {name rect} {
+    variable min_area
+    variable horizontal
+    lassign $rect x1 y1 x2 y2
+    set area [expr {($x2 - $x1) * ($y2 - $y1)}]
+    if {$area >= $min_area($name)} {
+        return $rect
+    }
+    if {$horizontal($name)} {
+        set need [expr {($min_area($name) + ($y2 - $y1) - 1) / ($y2 - $y1) - ($x2 - $x1)}]
+        set low [expr {$need / 2}]
+        return [list [expr {$x1 - $low}] $y1 [expr {$x2 + $need - $low}] $y2]
+    }
+    set need [expr {($min_area($name) + ($x2 - $x1) - 1) / ($x2 - $x1) - ($y2 - $y1)}]
+    set low [expr {$need / 2}]
+    return [list $x1 [expr {$y1 - $low}] $x2 [expr {$y2 + $need - $low}]]
 }
 
 proc trunk_stack::inside {rect window} {
@@ -183,7 +241,7 @@ proc trunk_stack::pin_stack {rects {fast 0}} {
     lassign $window wx1 wy1 wx2 wy2
     set obstacles [dict create]
     foreach name {M2 M3 M4 M5 M6} {
-        set grow [expr {$spacing($name) + 200}]
+        set grow [expr {$spacing($name) + 300}]
         dict set obstacles $name [near $name [expr {max(0, $wx1 - $grow)}] [expr {max(0, $wy1 - $grow)}] \
             [expr {$wx2 + $grow}] [expr {$wy2 + $grow}]]
     }
@@ -197,7 +255,7 @@ proc trunk_stack::pin_stack {rects {fast 0}} {
         foreach y [in_range $track(M6) $wy1 $wy2] {
             foreach x $m5_in {
                 if {[clear [list [expr {$x + $g1}] [expr {$y + $h1}] [expr {$x + $g2}] [expr {$y + $h2}]] \
-                        [dict get $obstacles M6] $spacing(M6)]} {
+                        [dict get $obstacles M6] M6]} {
                     set m6_free 1
                     break
                 }
@@ -208,6 +266,29 @@ proc trunk_stack::pin_stack {rects {fast 0}} {
         }
         if {!$m6_free} {
             return [list M6 {}]
+        }
+        # Likewise when every M5 track inside the window meets a strap that
+        # spans the window's height
+        variable wire_width
+        set edge [edge_spacing M5]
+        set half [expr {$wire_width(M5) / 2}]
+        set m5_free 0
+        foreach x [in_range $track(M5) [expr {$wx1 + $edge + $half}] [expr {$wx2 - $edge - $half}]] {
+            set free 1
+            foreach obstacle [dict get $obstacles M5] {
+                lassign $obstacle ox1 oy1 ox2 oy2 space
+                if {$oy1 <= $wy1 && $oy2 >= $wy2 && $x - $half < $ox2 + $space && $ox1 < $x + $half + $space} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set m5_free 1
+                break
+            }
+        }
+        if {!$m5_free} {
+            return [list M5 {}]
         }
     }
     set m2_tracks [in_range $track(M2) $wy1 $wy2]
@@ -294,8 +375,11 @@ proc trunk_stack::descend {k p} {
     lassign $p px py
     foreach c $candidates {
         set q [expr {$axis eq "x" ? [list $c $py] : [list $px $c]}]
-        set rect [joined $lower $upper $name $p $q]
-        if {![inside $rect $window] || ![clear $rect $obstacle_list $spacing($name)]} {
+        set rect [min_area_rect $name [joined $lower $upper $name $p $q]]
+        lassign $window wx1 wy1 wx2 wy2
+        set space [edge_spacing $name]
+        if {![inside $rect [list [expr {$wx1 + $space}] [expr {$wy1 + $space}] [expr {$wx2 - $space}] \
+                [expr {$wy2 - $space}]]] || ![clear $rect $obstacle_list $name]} {
             continue
         }
         # VIA56 also needs its M6 end clear of the M6 straps
@@ -304,7 +388,7 @@ proc trunk_stack::descend {k p} {
             lassign $via_box(VIA56,M6) g1 h1 g2 h2
             lassign $q qx qy
             set top [list [expr {$qx + $g1}] [expr {$qy + $h1}] [expr {$qx + $g2}] [expr {$qy + $h2}]]
-            if {![clear $top [dict get $obstacles M6] $spacing(M6)]} {
+            if {![clear $top [dict get $obstacles M6] M6]} {
                 continue
             }
         }
