@@ -22,7 +22,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
+.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
 
 synth:
 	$(ORFS) synth
@@ -175,6 +175,29 @@ trunk-landing:
 # case must come out blocked at its layer
 landing-blocked:
 	ODB_FILE=$(RESULTS)/4_cts.odb openroad -exit -no_splash tests/cases/landing_blocked.tcl
+
+# The trunks routed alone in passes over nets whose pin windows don't
+# overlap, joined into one database, with its connection and design-rule
+# checks, then the rule check
+TRUNK_DIR = build/trunk_passes
+TRUNK_ENV = GRT_ODB=$(RESULTS)/5_1_grt.odb TRUNK_DIR=$(TRUNK_DIR) NUM_CORES=$(NUM_CORES)
+
+trunk-passes:
+	$(TRUNK_ENV) TRUNK_STEP=plan openroad -exit -no_splash scripts/trunk_passes.tcl
+	for pass in $$(seq 0 $$(($$(cat $(TRUNK_DIR)/count.txt) - 1))); do \
+		$(TRUNK_ENV) TRUNK_STEP=pass TRUNK_PASS=$$pass openroad -exit -no_splash scripts/trunk_passes.tcl \
+			> $(TRUNK_DIR)/pass_$$pass.log 2>&1 || exit 1; \
+		grep '^trunk_passes:' $(TRUNK_DIR)/pass_$$pass.log; \
+	done
+	$(TRUNK_ENV) TRUNK_STEP=join TRUNK_ODB=$(TRUNK_DIR)/trunks.odb openroad -exit -no_splash scripts/trunk_passes.tcl
+	ODB_FILE=$(TRUNK_DIR)/trunks.odb openroad -exit -no_splash scripts/rule_check.tcl
+
+# The join with one via dropped, whose connection check must fail
+trunk-passes-damage:
+	$(TRUNK_ENV) TRUNK_STEP=join TRUNK_DAMAGE=1 openroad -exit -no_splash scripts/trunk_passes.tcl \
+		> $(TRUNK_DIR)/damage.log 2>&1; test $$? -eq 1
+	grep '^trunk_passes:\|^  open' $(TRUNK_DIR)/damage.log
+	grep -q '^trunk_passes: FAIL (1 trunk nets not connected)' $(TRUNK_DIR)/damage.log
 
 # Insertion delay and skew of both clocks at each corner and mode
 clock-check:
