@@ -22,7 +22,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
+.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage trunk-closeup scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
 
 synth:
 	$(ORFS) synth
@@ -191,6 +191,16 @@ trunk-passes:
 	done
 	$(TRUNK_ENV) TRUNK_STEP=join TRUNK_ODB=$(TRUNK_DIR)/trunks.odb openroad -exit -no_splash scripts/trunk_passes.tcl
 	ODB_FILE=$(TRUNK_DIR)/trunks.odb openroad -exit -no_splash scripts/rule_check.tcl
+
+# Close-up picture of two trunk pins that had no landing in release 1.0,
+# with their stacks, from the joined trunk route
+CLOSEUP_PINS = clkbuf_4_9_0_clk_buffered/A clkbuf_4_5_0_clk_buffered/A
+
+trunk-closeup:
+	ODB_FILE=$(TRUNK_DIR)/trunks.odb CLOSEUP_PINS="$(CLOSEUP_PINS)" CLOSEUP_BOXES=$(TRUNK_DIR)/closeup.txt \
+		openroad -exit -no_splash scripts/closeup.tcl
+	mkdir -p doc/images
+	python3 scripts/closeup.py $(TRUNK_DIR)/closeup.txt doc/images/trunk_closeup.png 300
 
 # The join with one via dropped, whose connection check must fail
 trunk-passes-damage:

@@ -869,13 +869,42 @@ cell (0.57 um square), where the stack down to the pin may still jog on the
 lower layers.
 
 Closing M2 to M5 to the trunks outside 0.25 um of their pins does not meet
-the rule either (run ``trunk-windows-1``). The M6 straps run in ``VDD`` and
-``VSS`` pairs that cover 0.672 um every 5.4 um, and 84 of the 1,495 trunk
-pins lie under the middle of a pair, where no M6 track within 0.25 um of the
-pin clears the straps. A trunk must leave such a pin on the lower layers.
-To meet the rule, the clock buffers, clock gates and load cells of the tree
-must be kept out from under the middle of the M6 strap pairs, or the pairs
-must leave a track free over them.
+the rule either (run ``trunk-windows-1``): some trunk pins lie where no via
+stack from the pin reaches an M6 track inside the pin's window. The flow
+therefore keeps the tree's cells where every trunk pin has such a landing
+(runs ``trunk-landing-1`` and ``trunk-passes-1``):
+
+* A landing is a stack of ``VIA12`` to ``VIA56`` on the layers' tracks,
+  joined on each layer along its direction and grown to its minimum area,
+  with its M2 to M5 metal inside the window and every shape on M2 to M6
+  clear of the power wiring by the layer's spacing, 0.072 um beside the
+  M5 and M6 straps and the wide grid via pads by the spacing tables.
+  ``flow/trunk_stack.tcl`` searches for one. On ``release-1.0``'s clock tree
+  155 of the 1,495 trunk pins had none, 115 beside an M6 strap pair and 40
+  beside an M5 pair.
+* After the tree and its hold repair, ``flow/trunk_clear.tcl`` moves each
+  clock buffer, inverter, clock gate or load cell with a blocked trunk pin
+  to the nearest site, in its row's orientation, where all of its trunk
+  pins land. The ordinary cells under the new site are moved aside by
+  legalization while every other cell stays ``LOCKED``. The stage fails
+  unless every trunk pin then lands, and leaves the cells with trunk pins
+  ``FIRM`` so that later legalization keeps them in place. The global-route
+  stage checks the landings again after its repairs.
+* The power grid was kept. Its static drop (``VDD`` 1.698%, ``VSS`` 1.579%
+  in ``release-1.0``, estimates) leaves 0.3% to the 2.0% limit, and the M5
+  and M6 pairs carry the current between the M7 mesh and the rails.
+
+A landing for every pin does not yet keep each trunk inside its own
+windows, since a window is open to every net that can reach it. ``make
+trunk-passes`` routes the trunks alone in passes over nets whose windows
+don't overlap, each pass with M2 to M5 closed outside its own windows and
+the earlier passes' wiring held, and joins the passes. On the cleared
+placement it left 137 pieces off M6 and M7 (run ``trunk-passes-1``): no
+trunk entered another net's window, but where two windows of one net
+overlap, the router joined the two pins below M6, and the rule counts a
+piece as a stub only inside one pin's window. The full flow does not yet
+route the trunks in passes, and the rule stays open until the windows of
+one net are also kept apart.
 
 RTL freeze
 ----------

@@ -400,9 +400,10 @@ proc trunk_stack::descend {k p} {
     return ""
 }
 
-# M1 rectangles of an instance pin, for the instance at a given place and
-# orientation
-proc trunk_stack::pin_rects {iterm {x ""} {y ""} {orient ""}} {
+# Shapes {layer x1 y1 x2 y2} of an instance pin on the routing layers, for
+# the instance at a given place and orientation (some clock gates' CLK pins
+# have an M2 shape besides their M1 shapes)
+proc trunk_stack::pin_shapes {iterm {x ""} {y ""} {orient ""}} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {$x eq ""} {
@@ -411,10 +412,11 @@ proc trunk_stack::pin_rects {iterm {x ""} {y ""} {orient ""}} {
     }
     set w [$master getWidth]
     set h [$master getHeight]
-    set rects {}
+    set shapes {}
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] ne "M1"} {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
                 continue
             }
             set a [$box xMin]; set b [$box yMin]; set c [$box xMax]; set d [$box yMax]
@@ -426,11 +428,23 @@ proc trunk_stack::pin_rects {iterm {x ""} {y ""} {orient ""}} {
                 default { error "trunk_stack: orientation $orient of [$inst getName]" }
             }
             lassign $r a b c d
-            lappend rects [list [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+            lappend shapes [list [$layer getName] [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+        }
+    }
+    return $shapes
+}
+
+# M1 rectangles of an instance pin, for the instance at a given place and
+# orientation
+proc trunk_stack::pin_rects {iterm {x ""} {y ""} {orient ""}} {
+    set rects {}
+    foreach shape [pin_shapes $iterm $x $y $orient] {
+        if {[lindex $shape 0] eq "M1"} {
+            lappend rects [lrange $shape 1 4]
         }
     }
     if {![llength $rects]} {
-        error "trunk_stack: [$inst getName]/[[$iterm getMTerm] getName] has no M1 shape"
+        error "trunk_stack: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no M1 shape"
     }
     return $rects
 }

@@ -32,6 +32,8 @@ records below give the cause, the fix and the figures of each.
 * ``reset-random-2.rst``: the random-start reset check with a read of every register that has a reset value, and three deleted resets
 * ``release-1.0.rst``: make signoff of the release commit, the release bars and four more drc draws
 * ``trunk-windows-1.rst``: the trunks routed alone with M2 to M5 closed outside the pin windows, the fifth attempt at the trunk rule
+* ``trunk-landing-1.rst``: the via landing check of every trunk pin, and the tree cells moved clear of the straps (sixth attempt, steps 1 and 2)
+* ``trunk-passes-1.rst``: the trunks routed alone in passes over nets whose windows don't overlap (sixth attempt, step 3)
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It

@@ -24,3 +24,5 @@ trunk-alone-1,c196ad7,detailed route of the 236 trunk nets alone on the route-4 
 route-5,88ed8a4,make signoff from a clean checkout (one run),+4.43,0,+4.95,0,0,11033,"SIGNOFF PASS (28 passed, die area goal included); make signoff fails only on the own rule check: 1441 trunk pieces off M6/M7; every database and figure equal to route-4; abstract 794 of 794 reserved M7 tracks free; 252 min at NUM_CORES=12, detailed route 84 min"
 release-1.0,8eed32a,make signoff from a clean checkout (one run),+4.43,0,+4.95,0,0,11033,"SIGNOFF PASS (28 passed), and SIGNOFF PASS with --release; make signoff fails only on the own rule check: 1441 trunk pieces off M6/M7; every database and figure equal to route-4 and route-5; four more drc draws (seeds 11 to 14) clean; views with parasitics, model comparison equal to model-compare-1; 253 min at NUM_CORES=12, detailed route 80 min"
 trunk-windows-1,da5b30a,detailed route of the 236 trunk nets alone with M2 to M5 closed outside 0.25 um pin windows (release-1.0 global-route database),,,,,114,,"rule check: 388 trunk pieces off M6/M7 (1378 in trunk-alone-1); 114 router violations after 16 iterations, 84 of them at 45 of the 84 trunk pins that lie under M6 strap pairs with no M6 landing in their window; 47 min at 12 threads, peak 20.8 GB; not taken to a full route"
+trunk-landing-1,415f806,landing check and tree-cell moves on the release-1.0 clock-tree database; global route of the moved placement,+22.0,0,-49.0,0,,,"155 of 1495 trunk pins without a via landing in release-1.0 (115 at M6, 40 at M5), 0 after 145 tree cells moved (59.9 um) and 135 cells moved aside; setup and hold at placement parasitics unchanged (21.9/-49.0 ps before); global route overflow 0, 0 blocked pins after its repairs; stage 1196 s"
+trunk-passes-1,3bea964,trunks routed alone in 9 passes on the trunk-landing-1 global route,,,,,3,,"rule check: 137 trunk pieces off M6/M7 on 100 nets (136 join two overlapping windows of one net); 3 router violations (M5 against the window obstructions); 1497 of 1497 trunk pins connected; 51 min of routing at 12 threads; not taken to a full run"

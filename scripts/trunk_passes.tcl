@@ -15,10 +15,12 @@
 # TRUNK_STEP = plan | pass | join, with GRT_ODB and TRUNK_DIR; TRUNK_PASS
 # names the pass; TRUNK_ODB is the joined database. TRUNK_DAMAGE = 1 drops
 # one via from the joined wiring, so that the connection check must fail.
+# TRUNK_PARTIAL = 1 joins only the passes that have run so far.
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 source $project_root/flow/clock_nets.tcl
 source $project_root/flow/trunk_wires.tcl
+source $project_root/flow/trunk_stack.tcl
 
 proc stop {message} {
     puts "trunk_passes: FAIL ($message)"
@@ -350,6 +352,21 @@ switch -- $step {
 
     join {
         set groups [read_groups]
+        # With TRUNK_PARTIAL set, join the passes that have run so far
+        if {[info exists ::env(TRUNK_PARTIAL)]} {
+            set done 0
+            while {$done < [llength $groups] && [file readable $dir/pass_$done.records]} {
+                incr done
+            }
+            set groups [lrange $groups 0 [expr {$done - 1}]]
+            set names [concat {*}$groups]
+            set keep [dict create]
+            foreach name $names {
+                dict set keep $name 1
+            }
+            set trunks [lmap net $trunks {expr {[dict exists $keep [$net getName]] ? $net : [continue]}}]
+            puts "trunk_passes: partial join of $done passes, [llength $trunks] nets"
+        }
         set names [concat {*}$groups]
         if {[llength $names] != [llength $trunks]} {
             stop "the groups hold [llength $names] nets, the database [llength $trunks] trunks"
@@ -404,16 +421,8 @@ switch -- $step {
             foreach iterm [$net getITerms] {
                 incr pins
                 incr group
-                set inst [$iterm getInst]
-                set transform [$inst getTransform]
-                foreach mpin [[$iterm getMTerm] getMPins] {
-                    foreach box [$mpin getGeometry] {
-                        set rect [odb::Rect]
-                        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-                        $transform apply $rect
-                        lappend items [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] \
-                            [$rect xMax] [$rect yMax] $group [$iterm getName]]
-                    }
+                foreach shape [trunk_stack::pin_shapes $iterm] {
+                    lappend items [list {*}$shape $group [$iterm getName]]
                 }
             }
             foreach bterm [$net getBTerms] {
@@ -469,8 +478,9 @@ switch -- $step {
             puts "  open [lindex $item 0]: [lindex $item 1] parts"
         }
 
-        # Design rules of the joined wiring
-        if {[info exists ::env(TRUNK_ODB)]} {
+        # Design rules of the joined wiring, with TRUNK_DRC set (the
+        # router's check of the whole die takes about 35 GB)
+        if {[info exists ::env(TRUNK_ODB)] && [info exists ::env(TRUNK_DRC)]} {
             drt::check_drc -output_file [file rootname $::env(TRUNK_ODB)]_drc.rpt
         }
         if {[llength $open]} {
