@@ -1,6 +1,7 @@
 # Build of defect_screen
 
 FLOW_HOME ?= /opt/orfs/flow
+export TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 NUM_CORES ?= 6
 FLOW_VARIANT ?= base
 WORK_HOME = build/flow
@@ -22,7 +23,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage trunk-closeup scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
+.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage trunk-closeup trunk-closeup-cut scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
 
 synth:
 	$(ORFS) synth
@@ -189,8 +190,15 @@ trunk-passes:
 			> $(TRUNK_DIR)/pass_$$pass.log 2>&1 || exit 1; \
 		grep '^trunk_passes:' $(TRUNK_DIR)/pass_$$pass.log; \
 	done
-	$(TRUNK_ENV) TRUNK_STEP=join TRUNK_ODB=$(TRUNK_DIR)/trunks.odb openroad -exit -no_splash scripts/trunk_passes.tcl
-	ODB_FILE=$(TRUNK_DIR)/trunks.odb openroad -exit -no_splash scripts/rule_check.tcl
+	$(TRUNK_ENV) TRUNK_STEP=retry openroad -exit -no_splash scripts/trunk_passes.tcl
+	for index in $$(seq 0 $$(($$(cat $(TRUNK_DIR)/retry_count.txt) - 1))); do \
+		$(TRUNK_ENV) TRUNK_STEP=pass TRUNK_PASS=retry_$$index openroad -exit -no_splash scripts/trunk_passes.tcl \
+			> $(TRUNK_DIR)/pass_retry_$$index.log 2>&1 || exit 1; \
+		grep '^trunk_passes:' $(TRUNK_DIR)/pass_retry_$$index.log; \
+	done
+	$(TRUNK_ENV) TRUNK_STEP=join TRUNK_ODB=$(TRUNK_DIR)/trunks.odb openroad -exit -no_splash scripts/trunk_passes.tcl; \
+		join=$$?; ODB_FILE=$(TRUNK_DIR)/trunks.odb openroad -exit -no_splash scripts/rule_check.tcl; \
+		rule=$$?; test $$join -eq 0 && test $$rule -eq 0
 
 # Close-up picture of two trunk pins that had no landing in release 1.0,
 # with their stacks, from the joined trunk route
@@ -201,6 +209,16 @@ trunk-closeup:
 		openroad -exit -no_splash scripts/closeup.tcl
 	mkdir -p doc/images
 	python3 scripts/closeup.py $(TRUNK_DIR)/closeup.txt doc/images/trunk_closeup.png 300
+
+# Close-up of a load and its buffer on one leaf net, whose windows overlap
+# and are cut apart
+CUT_PINS = clkload72/A clkbuf_leaf_105_clk_buffered/Y
+
+trunk-closeup-cut:
+	ODB_FILE=$(TRUNK_DIR)/trunks.odb CLOSEUP_PINS="$(CUT_PINS)" CLOSEUP_BOXES=$(TRUNK_DIR)/closeup_cut.txt \
+		openroad -exit -no_splash scripts/closeup.tcl
+	mkdir -p doc/images
+	python3 scripts/closeup.py $(TRUNK_DIR)/closeup_cut.txt doc/images/trunk_cut_windows.png 300
 
 # The join with one via dropped, whose connection check must fail
 trunk-passes-damage:

@@ -1,15 +1,4 @@
 # Clock tree cells clear of the power straps
-#
-# Runs after the clock tree and its timing repair. Every trunk pin needs a
-# landing: a via stack to an M6 track inside its stub window, clear of the
-# power wiring (flow/trunk_stack.tcl). Under the middle of an M6 VDD/VSS
-# strap pair a window holds no such track. Each tree cell with a pin
-# without a landing moves to the nearest site where all of its trunk pins
-# have one, counting each ordinary cell that it covers as 10 sites more.
-# The covered cells are moved aside by legalization while every other cell,
-# the moved tree cells included, stays LOCKED. The stage fails unless every
-# trunk pin then lands, and it leaves every cell with a trunk pin FIRM, so
-# that later legalization keeps it in place.
 
 source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
 source $::env(PROJECT_ROOT)/flow/trunk_stack.tcl
@@ -17,20 +6,82 @@ source $::env(PROJECT_ROOT)/scripts/padding_masters.tcl
 
 namespace eval trunk_clear {}
 
-# Trunk pins of each instance, and the pins without a landing
+# Trunk pins of each instance, and the pins without a landing in their cut
+# windows. Keeps the pin boxes of every trunk net for the site search.
 proc trunk_clear::survey {block} {
+    variable boxes
+    variable net_of
+    set boxes [dict create]
     set pins [dict create]
     set blocked {}
     foreach net [trunk_nets $block {clk axi_aclk}] {
+        set net_boxes [trunk_stack::net_boxes $net]
+        dict set boxes [$net getName] $net_boxes
+        set windows [trunk_stack::net_windows $net_boxes]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             dict lappend pins [$inst getName] $iterm
-            if {[lindex [trunk_stack::pin_stack [trunk_stack::pin_rects $iterm]] 0] ne "ok"} {
+            set net_of([$iterm getName]) [$net getName]
+            set window [dict get $windows [$iterm getName]]
+            if {[lindex [trunk_stack::pin_stack [trunk_stack::pin_rects $iterm] 0 $window] 0] ne "ok"} {
                 lappend blocked $iterm
             }
         }
     }
     return [list $pins $blocked]
+}
+
+# Boxes of a net's pins other than one
+proc trunk_clear::other_boxes {net pin} {
+    variable boxes
+    set others {}
+    dict for {name box} [dict get $boxes $net] {
+        if {$name ne $pin} {
+            lappend others $box
+        }
+    }
+    return $others
+}
+
+# Whether every trunk pin of an instance lands with the instance at a
+# site, and every landed pin of the same nets whose window the move cuts
+# still lands
+proc trunk_clear::lands_at {iterms x y orient blocked} {
+    variable boxes
+    variable net_of
+    variable gap_limit
+    set block [ord::get_db_block]
+    foreach iterm $iterms {
+        set pin [$iterm getName]
+        set net $net_of($pin)
+        set box [trunk_stack::pin_box $iterm $x $y $orient]
+        set window [trunk_stack::cut_window $box [other_boxes $net $pin]]
+        if {[lindex [trunk_stack::pin_stack [trunk_stack::pin_rects $iterm $x $y $orient] 1 $window] 0] ne "ok"} {
+            return 0
+        }
+        set grown [trunk_stack::grow $box]
+        dict for {other other_box} [dict get $boxes $net] {
+            if {$other eq $pin || [dict exists $blocked $other]
+                    || [trunk_stack::gap $grown [trunk_stack::grow $other_box]] >= $gap_limit} {
+                continue
+            }
+            set neighbour [$block findITerm $other]
+            if {$neighbour eq "NULL"} {
+                continue
+            }
+            set others {}
+            dict for {name item} [dict get $boxes $net] {
+                if {$name ne $other} {
+                    lappend others [expr {$name eq $pin ? $box : $item}]
+                }
+            }
+            set window [trunk_stack::cut_window $other_box $others]
+            if {[lindex [trunk_stack::pin_stack [trunk_stack::pin_rects $neighbour] 1 $window] 0] ne "ok"} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
 # Occupied spans of each row, with one site of padding beside the padded
@@ -96,7 +147,7 @@ proc trunk_clear::take {y x1 x2 name} {
 # overlap ordinary cells, which legalization then moves aside, but no tree
 # cell, no cell that is not PLACED and no blockage. Each overlapped cell
 # counts as 10 sites of distance. Returns {x y orient distance cells} or "".
-proc trunk_clear::new_site {inst iterms rows site_width max_rows max_sites tree} {
+proc trunk_clear::new_site {inst iterms rows site_width max_rows max_sites tree blocked} {
     variable row_height
     variable padded
     set block [ord::get_db_block]
@@ -147,14 +198,7 @@ proc trunk_clear::new_site {inst iterms rows site_width max_rows max_sites tree}
             continue
         }
         set placed_orient [expr {$flipped ? [dict get {R0 MY MX R180} $orient] : $orient}]
-        set lands 1
-        foreach iterm $iterms {
-            if {[lindex [trunk_stack::pin_stack [trunk_stack::pin_rects $iterm $x $y $placed_orient] 1] 0] ne "ok"} {
-                set lands 0
-                break
-            }
-        }
-        if {$lands} {
+        if {[lands_at $iterms $x $y $placed_orient $blocked]} {
             set best [list $x $y $placed_orient $distance $cells]
             set best_cost $cost
         }
@@ -187,31 +231,54 @@ proc trunk_clear::run {} {
     }
     occupancy $block $padded $site_width
 
-    # The cells to move, once each, in name order
-    set movers [lsort -unique [lmap iterm $blocked {[$iterm getInst] getName}]]
+    # Move the cells with blocked pins, in name order. A move changes the
+    # cut windows of its neighbours on the same nets, so survey again and
+    # move what is still blocked, for a few rounds.
+    variable gap_limit [expr {2 * (round($trunk_stack::window_gap * $dbu) / 2)}]
     set moved {}
     set pushed [dict create]
-    foreach name $movers {
-        set inst [$block findInst $name]
-        if {[$inst getPlacementStatus] ne "PLACED"} {
-            error "trunk_clear: $name is [$inst getPlacementStatus], not PLACED"
+    for {set round 1} {$round <= 4 && [llength $blocked]} {incr round} {
+        set blocked_pins [dict create]
+        foreach iterm $blocked {
+            dict set blocked_pins [$iterm getName] 1
         }
-        set site [new_site $inst [dict get $pins $name] $rows $site_width 10 150 $pins]
-        if {$site eq ""} {
-            error "trunk_clear: no site with landings near $name"
-        }
-        lassign $site x y orient distance cells
-        lassign [$inst getLocation] x0 y0
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $site_width : 0}]
-        take $y [expr {$x - $pad}] [expr {$x + [[$inst getMaster] getWidth] + $pad}] $name
-        lappend moved [list $name [[$inst getMaster] getName] $x0 $y0 $x $y $distance [llength $cells]]
-        foreach cell $cells {
-            if {![dict exists $pushed $cell]} {
-                dict set pushed $cell [[$block findInst $cell] getLocation]
+        set movers [lsort -unique [lmap iterm $blocked {[$iterm getInst] getName}]]
+        puts "trunk_clear: round $round, [llength $blocked] pins without a landing on [llength $movers] cells"
+        set done 0
+        foreach name $movers {
+            # Report progress, since a search around a wide cell takes
+            # minutes
+            if {[incr done] % 25 == 0} {
+                puts "trunk_clear: $done of [llength $movers] cells placed ([expr {[clock seconds] - $started}] s)"
+            }
+            set inst [$block findInst $name]
+            if {[$inst getPlacementStatus] ne "PLACED"} {
+                error "trunk_clear: $name is [$inst getPlacementStatus], not PLACED"
+            }
+            set site [new_site $inst [dict get $pins $name] $rows $site_width 10 150 $pins $blocked_pins]
+            if {$site eq ""} {
+                error "trunk_clear: no site with landings near $name"
+            }
+            lassign $site x y orient distance cells
+            lassign [$inst getLocation] x0 y0
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $site_width : 0}]
+            take $y [expr {$x - $pad}] [expr {$x + [[$inst getMaster] getWidth] + $pad}] $name
+            lappend moved [list $name [[$inst getMaster] getName] $x0 $y0 $x $y $distance [llength $cells]]
+            foreach cell $cells {
+                if {![dict exists $pushed $cell]} {
+                    dict set pushed $cell [[$block findInst $cell] getLocation]
+                }
+            }
+            # Keep the boxes of the moved pins for the next searches
+            variable boxes
+            variable net_of
+            foreach iterm [dict get $pins $name] {
+                dict set boxes $net_of([$iterm getName]) [$iterm getName] [trunk_stack::pin_box $iterm]
             }
         }
+        lassign [survey $block] pins blocked
     }
 
     # Legalize: the moved tree cells and every other cell stay LOCKED, and
@@ -232,13 +299,19 @@ proc trunk_clear::run {} {
 
     # Report the moves
     puts "trunk_clear: [llength $moved] tree cells moved, [dict size $pushed] cells moved aside"
+    set final [dict create]
+    foreach item $moved {
+        dict set final [lindex $item 0] [lrange $item 4 5]
+    }
+    dict for {name site} $final {
+        if {[[$block findInst $name] getLocation] ne $site} {
+            error "trunk_clear: legalization moved $name"
+        }
+    }
+    puts "trunk_clear: [dict size $final] distinct tree cells moved"
     set total 0
     foreach item $moved {
         lassign $item name master x0 y0 x y distance count
-        lassign [[$block findInst $name] getLocation] fx fy
-        if {$fx != $x || $fy != $y} {
-            error "trunk_clear: legalization moved $name"
-        }
         set total [expr {$total + $distance}]
         puts [format "  moved %s %s (%.3f %.3f) to (%.3f %.3f), %.3f um, %d cells aside" $name $master \
             [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x / double($dbu)}] \

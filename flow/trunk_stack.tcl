@@ -1,26 +1,12 @@
 # Via stacks from trunk pins to M6
-#
-# A clock trunk runs on M6 and M7 only. From each of its pins on M1 it
-# drops by a via stack that must stay inside the pin's stub window: the
-# pin's box grown by 0.25 um, as in the manufacturability rule check. A pin
-# has a landing when vias VIA12 to VIA56 fit in the window on the layers'
-# tracks, joined on each layer in its preferred direction and grown to the
-# layer's minimum area, with every metal shape on M2 to M6 clear of that
-# layer's power wiring by the layer's spacing (from its spacing table for
-# wide shapes, 0.072 um beside the M5 and M6 straps), and the M2 to M5
-# shapes inside the window by a wide shape's spacing, since the trunk route
-# closes the lower layers outside the windows with wide obstructions.
-#
-# stack_setup reads the tracks, vias and power wiring of the loaded block.
-# pin_stack returns {ok stack} for a landing, where stack lists the via
-# centres from VIA12 to VIA56, or {LAYER {}} with the first layer on which
-# no part of the stack could be placed (M6 where only the M6 end of VIA56
-# meets a strap).
 
 namespace eval trunk_stack {
     variable bin 2000
     variable layers {M2 M3 M4 M5 M6}
     variable vias {VIA12 VIA23 VIA34 VIA45 VIA56}
+    variable end_of_line 1
+    variable stub_margin 0.25
+    variable window_gap 0.1
 }
 
 # Track coordinates of a layer across its preferred direction
@@ -71,7 +57,9 @@ proc trunk_stack::stack_setup {block} {
         set horizontal($name) [expr {[$layer getDirection] eq "HORIZONTAL"}]
         set shapes($name) [dict create]
         set track($name) [tracks $block $layer]
+        read_rules $name $layer
     }
+    read_corner_spacing
     # Metal boxes of each via, by layer
     foreach name $vias {
         set via [$tech findVia $name]
@@ -123,6 +111,51 @@ proc trunk_stack::stack_setup {block} {
     return $count
 }
 
+# End-of-line rules of a layer: the spacing beyond a line end and its
+# keep-out
+proc trunk_stack::read_rules {name layer} {
+    variable eol
+    variable keepout
+    set eol($name) {}
+    foreach rule [$layer getTechLayerSpacingEolRules] {
+        set end_to_end [expr {[$rule isEndToEndValid] ? [$rule getEndToEndSpace] : [$rule getEolSpace]}]
+        lappend eol($name) [list [$rule getEolWidth] [$rule getEolSpace] [$rule getEolWithin] $end_to_end]
+    }
+    set keepout($name) {}
+    foreach rule [$layer getTechLayerEolKeepOutRules] {
+        lappend keepout($name) [list [$rule getEolWidth] [$rule getBackwardExt] [$rule getSideExt] \
+            [$rule getForwardExt]]
+    }
+}
+
+# Convex corner spacing of each layer, from the technology LEF's
+# LEF58_CORNERSPACING text, since OpenDB gives its table to C++ only
+proc trunk_stack::read_corner_spacing {} {
+    variable layers
+    variable corner
+    variable dbu
+    foreach name $layers {
+        set corner($name) 0
+    }
+    if {![info exists ::env(TECH_LEF)] || ![file readable $::env(TECH_LEF)]} {
+        error "trunk_stack: set TECH_LEF to the technology LEF"
+    }
+    set channel [open $::env(TECH_LEF)]
+    set text [read $channel]
+    close $channel
+    foreach name $layers {
+        if {![regexp [format {\nLAYER %s\s.*?\nEND %s\s} $name $name] $text section]} {
+            error "trunk_stack: no layer $name in $::env(TECH_LEF)"
+        }
+        if {[regexp {LEF58_CORNERSPACING\s+"([^"]*)"} $section - rule]} {
+            foreach value [regexp -all -inline {SPACING\s+[0-9.]+} $rule] {
+                set space [expr {round([lindex $value 1] * $dbu)}]
+                set corner($name) [expr {max($corner($name), $space)}]
+            }
+        }
+    }
+}
+
 # Power shapes of a layer near a box
 proc trunk_stack::near {name x1 y1 x2 y2} {
     variable bin
@@ -158,22 +191,116 @@ proc trunk_stack::spacing_for {name width} {
 
 # Spacing of a wire from the edge of its window. The trunk route closes the
 # layers outside the windows with wide routing obstructions, which take the
-# spacing of a wide shape (0.072 um on M4 and M5).
+# spacing of a wide shape (0.072 um on M4 and M5), or the reach of the
+# end-of-line and corner rules where that is farther.
 proc trunk_stack::edge_spacing {name} {
-    return [spacing_for $name 1000]
+    return [expr {max([spacing_for $name 1000], [reach $name])}]
 }
 
 # A rectangle of a layer keeps from each listed power shape the spacing
 # kept with that shape (the stack's own shapes are as narrow as the wire)
 proc trunk_stack::clear {rect obstacles name} {
     lassign $rect x1 y1 x2 y2
+    set far [reach $name]
     foreach obstacle $obstacles {
         lassign $obstacle ox1 oy1 ox2 oy2 space
         if {$x1 < $ox2 + $space && $ox1 < $x2 + $space && $y1 < $oy2 + $space && $oy1 < $y2 + $space} {
             return 0
         }
+        if {$x1 < $ox2 + $far && $ox1 < $x2 + $far && $y1 < $oy2 + $far && $oy1 < $y2 + $far
+                && [rule_conflict $name $rect $obstacle]} {
+            return 0
+        }
     }
     return 1
+}
+
+# Farthest reach of a layer's end-of-line and corner rules
+proc trunk_stack::reach {name} {
+    variable reach_of
+    if {![info exists reach_of($name)]} {
+        variable eol
+        variable keepout
+        variable corner
+        set far $corner($name)
+        foreach rule $eol($name) {
+            lassign $rule width space within end_to_end
+            set far [expr {max($far, $space, $within, $end_to_end)}]
+        }
+        foreach rule $keepout($name) {
+            lassign $rule width back side forward
+            set far [expr {max($far, $back, $side, $forward)}]
+        }
+        set reach_of($name) $far
+    }
+    return $reach_of($name)
+}
+
+# Corner and end-of-line rules between two rectangles of a layer. The
+# corner rule is taken as a square of the corner spacing, and the keep-out
+# of a line end as its whole region, not only its corners: both are
+# stricter than the rules.
+proc trunk_stack::rule_conflict {name a b} {
+    variable corner
+    variable end_of_line
+    lassign $a x1 y1 x2 y2
+    lassign $b u1 v1 u2 v2
+    set dx [expr {max($u1 - $x2, $x1 - $u2)}]
+    set dy [expr {max($v1 - $y2, $y1 - $v2)}]
+    if {$dx >= 0 && $dy >= 0 && max($dx, $dy) < $corner($name)} {
+        return 1
+    }
+    if {!$end_of_line} {
+        return 0
+    }
+    return [expr {[line_end_hit $name $a $b] || [line_end_hit $name $b $a]}]
+}
+
+# Whether b lies in the end-of-line spacing or keep-out region of a line
+# end of a. An edge shorter than the rule's width is a line end, and the
+# end-to-end spacing applies where b's facing edge is one too.
+proc trunk_stack::line_end_hit {name a b} {
+    variable eol
+    variable keepout
+    lassign $a x1 y1 x2 y2
+    lassign $b u1 v1 u2 v2
+    set width [expr {$x2 - $x1}]
+    set height [expr {$y2 - $y1}]
+    foreach rule $eol($name) {
+        lassign $rule short space within end_to_end
+        if {$width < $short} {
+            set gap [expr {$u2 - $u1 < $short ? $end_to_end : $space}]
+            if {$u1 < $x2 + $within && $u2 > $x1 - $within
+                    && (($v1 < $y2 + $gap && $v2 > $y2) || ($v2 > $y1 - $gap && $v1 < $y1))} {
+                return 1
+            }
+        }
+        if {$height < $short} {
+            set gap [expr {$v2 - $v1 < $short ? $end_to_end : $space}]
+            if {$v1 < $y2 + $within && $v2 > $y1 - $within
+                    && (($u1 < $x2 + $gap && $u2 > $x2) || ($u2 > $x1 - $gap && $u1 < $x1))} {
+                return 1
+            }
+        }
+    }
+    foreach rule $keepout($name) {
+        lassign $rule short back side forward
+        if {$width < $short} {
+            if {$u1 < $x2 + $side && $u2 > $x1 - $side
+                    && (($v1 < $y2 + $forward && $v2 > $y2 - $back) || ($v2 > $y1 - $forward && $v1 < $y1 + $back))
+                    && !($u1 >= $x1 && $u2 <= $x2 && $v1 >= $y1 && $v2 <= $y2)} {
+                return 1
+            }
+        }
+        if {$height < $short} {
+            if {$v1 < $y2 + $side && $v2 > $y1 - $side
+                    && (($u1 < $x2 + $forward && $u2 > $x2 - $back) || ($u2 > $x1 - $forward && $u1 < $x1 + $back))
+                    && !($u1 >= $x1 && $u2 <= $x2 && $v1 >= $y1 && $v2 <= $y2)} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # A layer's shape grown along the layer's direction, evenly at both ends,
@@ -223,22 +350,26 @@ proc trunk_stack::in_range {values low high} {
     return $found
 }
 
-# Landing of a pin given by its M1 rectangles. The window is their bounding
-# box grown by 0.25 um.
-proc trunk_stack::pin_stack {rects {fast 0}} {
+# Landing of a pin given by its M1 rectangles, inside its window (by
+# default the rectangles' bounding box grown by the stub margin)
+proc trunk_stack::pin_stack {rects {fast 0} {window ""}} {
     variable via_box
     variable track
     variable spacing
     variable dbu
-    set margin [expr {round(0.25 * $dbu)}]
-    set x1 inf; set y1 inf; set x2 -inf; set y2 -inf
-    foreach rect $rects {
-        lassign $rect a b c d
-        set x1 [expr {min($x1, $a)}]; set y1 [expr {min($y1, $b)}]
-        set x2 [expr {max($x2, $c)}]; set y2 [expr {max($y2, $d)}]
+    if {$window eq ""} {
+        set x1 inf; set y1 inf; set x2 -inf; set y2 -inf
+        foreach rect $rects {
+            lassign $rect a b c d
+            set x1 [expr {min($x1, $a)}]; set y1 [expr {min($y1, $b)}]
+            set x2 [expr {max($x2, $c)}]; set y2 [expr {max($y2, $d)}]
+        }
+        set window [grow [list $x1 $y1 $x2 $y2]]
     }
-    set window [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
     lassign $window wx1 wy1 wx2 wy2
+    if {$wx1 >= $wx2 || $wy1 >= $wy2} {
+        return [list M1 {}]
+    }
     set obstacles [dict create]
     foreach name {M2 M3 M4 M5 M6} {
         set grow [expr {$spacing($name) + 300}]
@@ -447,4 +578,112 @@ proc trunk_stack::pin_rects {iterm {x ""} {y ""} {orient ""}} {
         error "trunk_stack: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no M1 shape"
     }
     return $rects
+}
+
+# A pin's box grown by the stub margin
+proc trunk_stack::grow {box} {
+    variable stub_margin
+    variable dbu
+    set margin [expr {round($stub_margin * $dbu)}]
+    lassign $box x1 y1 x2 y2
+    return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+# Gap between two boxes: the larger of the gaps along x and y, negative
+# where they overlap
+proc trunk_stack::gap {a b} {
+    lassign $a x1 y1 x2 y2
+    lassign $b u1 v1 u2 v2
+    return [expr {max($u1 - $x2, $x1 - $u2, $v1 - $y2, $y1 - $v2)}]
+}
+
+# Window of a pin: its box grown by the stub margin, cut apart from the
+# windows of the net's other pins where the two come closer than the
+# window gap. The cut runs across the wider gap between the two pins, at
+# its middle, and leaves the window gap between the two windows. Both pins
+# of a pair compute the same cut.
+proc trunk_stack::cut_window {box others} {
+    variable window_gap
+    variable dbu
+    set window [grow $box]
+    set half [expr {round($window_gap * $dbu) / 2}]
+    set limit [expr {2 * $half}]
+    lassign $box x1 y1 x2 y2
+    foreach other $others {
+        if {[gap $window [grow $other]] >= $limit} {
+            continue
+        }
+        lassign $other u1 v1 u2 v2
+        set across_x [expr {max($u1 - $x2, $x1 - $u2)}]
+        set across_y [expr {max($v1 - $y2, $y1 - $v2)}]
+        if {$across_x >= $across_y} {
+            if {$u1 + $u2 > $x1 + $x2} {
+                lset window 2 [expr {min([lindex $window 2], ($x2 + $u1) / 2 - $half)}]
+            } else {
+                lset window 0 [expr {max([lindex $window 0], ($u2 + $x1) / 2 + $half)}]
+            }
+        } else {
+            if {$v1 + $v2 > $y1 + $y2} {
+                lset window 3 [expr {min([lindex $window 3], ($y2 + $v1) / 2 - $half)}]
+            } else {
+                lset window 1 [expr {max([lindex $window 1], ($v2 + $y1) / 2 + $half)}]
+            }
+        }
+    }
+    return $window
+}
+
+# Boxes of a net's pins, by pin name
+proc trunk_stack::net_boxes {net} {
+    set boxes [dict create]
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        dict set boxes [$iterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        dict set boxes [$bterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+# Cut windows of a net's pins, by pin name, from net_boxes
+proc trunk_stack::net_windows {boxes} {
+    set windows [dict create]
+    dict for {name box} $boxes {
+        set others {}
+        dict for {other other_box} $boxes {
+            if {$other ne $name} {
+                lappend others $other_box
+            }
+        }
+        dict set windows $name [cut_window $box $others]
+    }
+    return $windows
+}
+
+# Box of an instance pin over all its routing shapes
+proc trunk_stack::pin_box {iterm {x ""} {y ""} {orient ""}} {
+    set x1 inf; set y1 inf; set x2 -inf; set y2 -inf
+    foreach shape [pin_shapes $iterm $x $y $orient] {
+        lassign $shape layer a b c d
+        set x1 [expr {min($x1, $a)}]; set y1 [expr {min($y1, $b)}]
+        set x2 [expr {max($x2, $c)}]; set y2 [expr {max($y2, $d)}]
+    }
+    return [list $x1 $y1 $x2 $y2]
+}
+
+# The rules read for each layer, for the logs
+proc trunk_stack::rules_text {} {
+    variable layers
+    variable eol
+    variable keepout
+    variable corner
+    variable dbu
+    set parts {}
+    foreach name $layers {
+        set um [lmap value [list [edge_spacing $name] $corner($name)] {format %.3f [expr {$value / double($dbu)}]}]
+        lappend parts "$name edge [lindex $um 0] corner [lindex $um 1] eol {[join $eol($name) { }]} keepout {[join $keepout($name) { }]}"
+    }
+    return [join $parts "; "]
 }

@@ -1,8 +1,4 @@
 # Trunk wire records
-#
-# A routed wire is recorded as a list of steps that names layers, vias,
-# rules and pins, so that it can be written again into another database of
-# the same design, and its metal can be listed box by box.
 
 # Record the routed wire of a net as a list of steps that names layers,
 # vias, rules and pins, so that it can be written again in another
@@ -299,3 +295,4 @@ proc record_boxes {steps} {
     }
     return $boxes
 }
+

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-# Close-up picture of trunk pins from scripts/closeup.tcl boxes
-# Usage: closeup.py BOXES PNG [PANEL_PIXELS]
-#
-# One panel a pin, side by side. Power wiring is drawn pale, the pin's own
-# net in full colour, other nets grey; the pin is black and its stub window
-# a black outline. Layers from M1 (bottom) to M7 (top) are blended in turn.
+# Close-up picture of trunk pins
 
 import struct
 import sys
@@ -83,7 +78,7 @@ def main():
 
         for layer in ORDER:
             for kind, box_layer, rect in boxes[name]:
-                if box_layer != layer or kind in ("pin", "window"):
+                if box_layer != layer or kind in ("pin", "window", "cut"):
                     continue
                 colour = LAYER_COLOURS.get(layer, (0, 0, 0))
                 if kind == "other":
@@ -104,14 +99,15 @@ def main():
                             for x in range(a, b + 1):
                                 blend(left + x, y, (0, 0, 0), 0.6)
         for kind, box_layer, rect in boxes[name]:
-            if kind == "window":
+            if kind in ("window", "cut"):
+                outline = (0, 0, 0) if kind == "window" else (0, 90, 220)
                 a, b, c, d = pixels(rect)
                 for x in range(a, b + 1):
                     for y in (c, d):
-                        blend(left + x, y, (0, 0, 0), 1.0)
+                        blend(left + x, y, outline, 1.0)
                 for y in range(c, d + 1):
                     for x in (a, b):
-                        blend(left + x, y, (0, 0, 0), 1.0)
+                        blend(left + x, y, outline, 1.0)
     png(sys.argv[2], width, size, image)
     print(f"closeup.py: {len(names)} panels written to {sys.argv[2]}")
 

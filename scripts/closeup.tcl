@@ -1,12 +1,4 @@
-# Close-up boxes around trunk pins, for scripts/closeup.py
-#
-# ODB_FILE: a database with routed trunks. CLOSEUP_PINS: instance pin names
-# (inst/PIN). CLOSEUP_BOXES: the output. Writes, for each pin, a region of
-# 1.2 um around its stub window with the power wiring on M1 to M6, the
-# wiring of the pin's net and its neighbours' nets on M1 to M7, the pin's M1
-# shapes and the window itself:
-#   region NAME x1 y1 x2 y2
-#   box NAME KIND LAYER x1 y1 x2 y2      (KIND power, own, other, pin, window)
+# Close-up boxes around trunk pins
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 source $project_root/flow/trunk_wires.tcl
@@ -44,6 +36,18 @@ foreach pin_name $::env(CLOSEUP_PINS) {
         [expr {[lindex $window 2] + $reach}] [expr {[lindex $window 3] + $reach}]]
     puts $out "region $pin_name $region"
     puts $out "box $pin_name window M1 $window"
+
+    # Cut windows of the net's pins in the region
+    set trunk_stack::dbu $dbu
+    set net_boxes [trunk_stack::net_boxes [$iterm getNet]]
+    dict for {name cut} [trunk_stack::net_windows $net_boxes] {
+        if {[overlaps $cut $region]} {
+            puts $out "box $pin_name cut M1 $cut"
+            if {$name ne $pin_name} {
+                puts $out "box $pin_name window M1 [trunk_stack::grow [dict get $net_boxes $name]]"
+            }
+        }
+    }
     foreach rect [trunk_stack::pin_rects $iterm] {
         puts $out "box $pin_name pin M1 $rect"
     }

@@ -1,21 +1,4 @@
-# Clock trunks routed alone, in passes over nets whose pin windows don't
-# overlap
-#
-# Every trunk net may use M2 to M5 only inside the stub windows of its own
-# pins (the pin's box grown by 0.25 um, as in the rule check). The nets are
-# split into groups in which no two nets' windows overlap. Each pass routes
-# one group in a session of its own, on the global-route database with every
-# other signal net removed and the cells more than 2 um from every trunk pin
-# window taken out: M2 to M5 are closed over the die outside the group's
-# own windows, and the wiring of the groups before it stands as
-# obstructions of its exact shapes. The join step writes every group's wiring into one database and
-# checks it: design rules by the detailed router's check, and the
-# connection of every trunk pin through its net's metal.
-#
-# TRUNK_STEP = plan | pass | join, with GRT_ODB and TRUNK_DIR; TRUNK_PASS
-# names the pass; TRUNK_ODB is the joined database. TRUNK_DAMAGE = 1 drops
-# one via from the joined wiring, so that the connection check must fail.
-# TRUNK_PARTIAL = 1 joins only the passes that have run so far.
+# Clock trunks routed alone, in passes
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 source $project_root/flow/clock_nets.tcl
@@ -38,24 +21,69 @@ read_db $::env(GRT_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set margin [expr {round(0.25 * $dbu)}]
 set trunks [trunk_nets $block {clk axi_aclk}]
 if {![llength $trunks]} {
     stop "no trunk net"
 }
+set trunk_stack::dbu $dbu
+set gap_limit [expr {2 * (round($trunk_stack::window_gap * $dbu) / 2)}]
 
-# Stub windows of a net's pins
+# Cut windows of a net's pins
 proc windows {net} {
-    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
-    lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
-    return [lmap box $boxes {list [expr {[$box xMin] - $::margin}] [expr {[$box yMin] - $::margin}] \
-        [expr {[$box xMax] + $::margin}] [expr {[$box yMax] + $::margin}]}]
+    return [dict values [trunk_stack::net_windows [trunk_stack::net_boxes $net]]]
 }
 
+# Windows closer than the window gap conflict
 proc touch {a b} {
+    return [expr {[trunk_stack::gap $a $b] < $::gap_limit}]
+}
+
+proc boxes_touch {a b} {
     lassign $a x1 y1 x2 y2
     lassign $b u1 v1 u2 v2
     return [expr {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2}]
+}
+
+proc inside {box window} {
+    lassign $box x1 y1 x2 y2
+    lassign $window u1 v1 u2 v2
+    return [expr {$x1 >= $u1 && $y1 >= $v1 && $x2 <= $u2 && $y2 <= $v2}]
+}
+
+# Boxes of a net's wire on M2 to M5 that lie in none of its own windows
+proc outside_windows {name steps} {
+    set windows [windows [[ord::get_db_block] findNet $name]]
+    set found {}
+    foreach box [record_boxes $steps] {
+        lassign $box layer x1 y1 x2 y2
+        if {$layer ni {M2 M3 M4 M5}} {
+            continue
+        }
+        set in 0
+        foreach window $windows {
+            if {[inside [list $x1 $y1 $x2 $y2] $window]} {
+                set in 1
+                break
+            }
+        }
+        if {!$in} {
+            lappend found $box
+        }
+    }
+    return $found
+}
+
+# Nets named by a router marker file, one list a marker
+proc marker_nets {file} {
+    set markers {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*srcs:*" $line]} {
+            lappend markers [lsort -unique [regexp -all -inline {net:\S+} $line]]
+        }
+    }
+    close $channel
+    return [lmap item $markers {lmap net $item {string range $net 4 end}}]
 }
 
 # Remove every signal net but the given ones. Their pins stay in the cells,
@@ -118,6 +146,17 @@ proc subtract {a b} {
     return $result
 }
 
+proc read_retry {} {
+    set file $::dir/retry.txt
+    if {![file readable $file]} {
+        stop "no $file: run the retry step first"
+    }
+    set channel [open $file]
+    set retry [read $channel]
+    close $channel
+    return $retry
+}
+
 proc read_groups {} {
     set file $::dir/groups.txt
     if {![file readable $file]} {
@@ -131,7 +170,7 @@ proc read_groups {} {
 
 switch -- $step {
     plan {
-        # Nets whose windows touch conflict. Colour the conflict graph by
+        # Nets whose windows come closer than the window gap conflict. Colour the conflict graph by
         # DSATUR: the net with the most distinct groups among its
         # conflicting nets first (then the most conflicts, then the name)
         # joins the lowest group that none of them is in.
@@ -149,6 +188,8 @@ switch -- $step {
         foreach name $names {
             foreach window [dict get $own $name] {
                 lassign $window x1 y1 x2 y2
+                set x1 [expr {$x1 - $gap_limit}]
+                set y1 [expr {$y1 - $gap_limit}]
                 for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
                     for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
                         dict lappend bins "$bx,$by" [list $name $window]
@@ -205,6 +246,7 @@ switch -- $step {
         puts "trunk_passes: [llength $names] trunk nets, [expr {[tcl::mathop::+ {*}[lmap name $names {
             llength [dict get $conflicts $name]}]] / 2}] conflicting pairs, at most $degree conflicts a net"
         file mkdir $dir
+        file delete {*}[glob -nocomplain $dir/pass_* $dir/retry* $dir/trunks.*]
         set channel [open $dir/groups.txt w]
         puts $channel $groups
         close $channel
@@ -219,12 +261,31 @@ switch -- $step {
         if {![info exists ::env(TRUNK_PASS)]} {
             stop "set TRUNK_PASS"
         }
+        # A pass is a group of the plan, or retry_K, which routes the K-th
+        # net of the retry list alone
         set pass $::env(TRUNK_PASS)
         set groups [read_groups]
-        if {$pass < 0 || $pass >= [llength $groups]} {
+        set earlier {}
+        if {[regexp {^retry_([0-9]+)$} $pass - index]} {
+            set retry [read_retry]
+            if {$index >= [llength $retry]} {
+                stop "no net $index in the retry list of [llength $retry]"
+            }
+            set names [list [lindex $retry $index]]
+            for {set other 0} {$other < [llength $groups]} {incr other} {
+                lappend earlier $other
+            }
+            for {set other 0} {$other < $index} {incr other} {
+                lappend earlier retry_$other
+            }
+        } elseif {[string is integer -strict $pass] && $pass >= 0 && $pass < [llength $groups]} {
+            set names [lindex $groups $pass]
+            for {set other 0} {$other < $pass} {incr other} {
+                lappend earlier $other
+            }
+        } else {
             stop "no pass $pass of [llength $groups]"
         }
-        set names [lindex $groups $pass]
         set removed [keep_only $names]
 
         # Remove the standard cells more than 2 um from every trunk pin
@@ -258,7 +319,7 @@ switch -- $step {
                 for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin && !$keep} {incr by} {
                     if {[dict exists $near "$bx,$by"]} {
                         foreach window [dict get $near "$bx,$by"] {
-                            if {[touch [list $x1 $y1 $x2 $y2] $window]} {
+                            if {[boxes_touch [list $x1 $y1 $x2 $y2] $window]} {
                                 set keep 1
                                 break
                             }
@@ -273,25 +334,57 @@ switch -- $step {
         }
         puts "trunk_passes: $cells_removed cells more than 2 um from every trunk pin window removed"
 
-        # Close M2 to M5 over the die outside this group's windows, band by
-        # band, merging equal spans of neighbouring bands
+        # Close M2 to M5 outside this group's windows: a frame of narrow
+        # strips around each window, and beyond the frames the rest of the
+        # die, band by band, merging equal spans of neighbouring bands. The
+        # strips are narrower than the spacing table's wide width, so a wire
+        # in the window keeps only the minimum spacing from them, and their
+        # gaps are too narrow for any wire. A wide obstruction at the edge
+        # needs 0.072 um, which the router's search does not keep.
         set windows {}
         foreach name $names {
             lappend windows {*}[windows [$block findNet $name]]
         }
         set die [$block getDieArea]
-        set edges [list [$die yMin] [$die yMax]]
+        set dx1 [$die xMin]; set dy1 [$die yMin]; set dx2 [$die xMax]; set dy2 [$die yMax]
+        set frame $gap_limit
+        set strip [expr {round(0.024 * $dbu)}]
+        set strips [list 0 [expr {2 * $strip}]]
+        set cover {}
+        set grown {}
         foreach window $windows {
-            lappend edges [lindex $window 1] [lindex $window 3]
+            lassign $window x1 y1 x2 y2
+            lappend grown [list [expr {max($dx1, $x1 - $frame)}] [expr {max($dy1, $y1 - $frame)}] \
+                [expr {min($dx2, $x2 + $frame)}] [expr {min($dy2, $y2 + $frame)}]]
+            foreach offset $strips {
+                set near [expr {$offset + $strip}]
+                set a1 [expr {$x1 - $frame}]; set b1 [expr {$y1 - $frame}]
+                set a2 [expr {$x2 + $frame}]; set b2 [expr {$y2 + $frame}]
+                foreach box [list [list [expr {$x1 - $near}] $b1 [expr {$x1 - $offset}] $b2] \
+                                  [list [expr {$x2 + $offset}] $b1 [expr {$x2 + $near}] $b2] \
+                                  [list $a1 [expr {$y1 - $near}] $a2 [expr {$y1 - $offset}]] \
+                                  [list $a1 [expr {$y2 + $offset}] $a2 [expr {$y2 + $near}]]] {
+                    lassign $box c1 e1 c2 e2
+                    set c1 [expr {max($dx1, $c1)}]; set e1 [expr {max($dy1, $e1)}]
+                    set c2 [expr {min($dx2, $c2)}]; set e2 [expr {min($dy2, $e2)}]
+                    if {$c1 < $c2 && $e1 < $e2} {
+                        lappend cover [list $c1 $e1 $c2 $e2]
+                    }
+                }
+            }
+        }
+        set frames [llength $cover]
+        set edges [list $dy1 $dy2]
+        foreach box $grown {
+            lappend edges [lindex $box 1] [lindex $box 3]
         }
         set edges [lsort -integer -unique $edges]
-        set die_span [list [list [$die xMin] [$die xMax]]]
-        set cover {}
+        set die_span [list [list $dx1 $dx2]]
         set open [dict create]
         for {set index 0} {$index < [llength $edges] - 1} {incr index} {
             set y1 [lindex $edges $index]
             set y2 [lindex $edges [expr {$index + 1}]]
-            set spans [subtract $die_span [union_spans $windows $y1 $y2]]
+            set spans [subtract $die_span [union_spans $grown $y1 $y2]]
             set still_open [dict create]
             foreach span $spans {
                 dict set still_open $span [expr {[dict exists $open $span] ? [dict get $open $span] : $y1}]
@@ -304,7 +397,7 @@ switch -- $step {
             set open $still_open
         }
         dict for {span start} $open {
-            lappend cover [list [lindex $span 0] $start [lindex $span 1] [$die yMax]]
+            lappend cover [list [lindex $span 0] $start [lindex $span 1] $dy2]
         }
         foreach box $cover {
             foreach name {M2 M3 M4 M5} {
@@ -313,14 +406,21 @@ switch -- $step {
         }
         set cover [llength $cover]
 
-        # The wiring of the groups before this one, as obstructions
+        # The wiring of the passes before this one, as obstructions
         set held 0
-        for {set index 0} {$index < $pass} {incr index} {
+        set routing [dict create]
+        foreach name $names {
+            dict set routing $name 1
+        }
+        foreach index $earlier {
             set file $dir/pass_$index.records
             if {![file readable $file]} {
                 stop "no $file: run pass $index first"
             }
             dict for {name steps} [read_records $file] {
+                if {[dict exists $routing $name]} {
+                    continue
+                }
                 foreach box [record_boxes $steps] {
                     lassign $box layer x1 y1 x2 y2
                     odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
@@ -329,11 +429,12 @@ switch -- $step {
             }
         }
         puts "trunk_passes: pass $pass, [llength $names] nets, $removed nets removed, M2 to M5 closed outside\
-            [llength $windows] windows by $cover rectangles a layer, $held boxes of earlier passes held"
+            [llength $windows] windows by $cover rectangles a layer ($frames in frames), $held boxes of earlier\
+            passes held"
 
         set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
         set started [clock seconds]
-        set iterations [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 16}]
+        set iterations [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
         detailed_route -output_drc $dir/pass_$pass.drc -droute_end_iter $iterations -verbose 1
         set violations [drt::detailed_route_num_drvs]
         set records [dict create]
@@ -348,6 +449,52 @@ switch -- $step {
         write_records $dir/pass_$pass.records $records
         puts "trunk_passes: pass $pass routed in [expr {[clock seconds] - $started}] s, $violations violations,\
             $unrouted nets without wire"
+
+        # Nets to route again alone: wire on M2 to M5 outside the net's own
+        # windows (in the window of another net of the group), or a router
+        # marker
+        set again [dict create]
+        dict for {name steps} $records {
+            set outside [outside_windows $name $steps]
+            if {[llength $outside]} {
+                dict set again $name 1
+                puts "trunk_passes: $name has [llength $outside] boxes outside its windows, first\
+                    [lindex $outside 0]"
+            }
+        }
+        foreach marker [marker_nets $dir/pass_$pass.drc] {
+            foreach name $marker {
+                if {[dict exists $routing $name]} {
+                    dict set again $name 1
+                }
+            }
+        }
+        set channel [open $dir/pass_$pass.retry w]
+        puts $channel [lsort [dict keys $again]]
+        close $channel
+        puts "trunk_passes: pass $pass leaves [dict size $again] nets to route again"
+    }
+
+    retry {
+        # Collect the nets that the plan's passes leave to route again
+        set retry {}
+        for {set index 0} {$index < [llength [read_groups]]} {incr index} {
+            set file $dir/pass_$index.retry
+            if {![file readable $file]} {
+                stop "no $file: run pass $index first"
+            }
+            set channel [open $file]
+            lappend retry {*}[read $channel]
+            close $channel
+        }
+        set retry [lsort -unique $retry]
+        set channel [open $dir/retry.txt w]
+        puts $channel $retry
+        close $channel
+        set channel [open $dir/retry_count.txt w]
+        puts $channel [llength $retry]
+        close $channel
+        puts "trunk_passes: [llength $retry] nets to route again alone: [join $retry { }]"
     }
 
     join {
@@ -373,13 +520,59 @@ switch -- $step {
         }
         keep_only $names
         set records [dict create]
+        set source [dict create]
         for {set index 0} {$index < [llength $groups]} {incr index} {
             set file $dir/pass_$index.records
             if {![file readable $file]} {
                 stop "no $file: run pass $index first"
             }
             set records [dict merge $records [read_records $file]]
+            dict for {name steps} [read_records $file] {
+                dict set source $name $index
+            }
         }
+
+        # The nets routed again alone replace their wiring of the plan's
+        # passes
+        set passes [lsort -integer -unique [dict values $source]]
+        if {![info exists ::env(TRUNK_PARTIAL)]} {
+            set retry [read_retry]
+            for {set index 0} {$index < [llength $retry]} {incr index} {
+                set file $dir/pass_retry_$index.records
+                if {![file readable $file]} {
+                    stop "no $file: run pass retry_$index first"
+                }
+                dict for {name steps} [read_records $file] {
+                    dict set records $name $steps
+                    dict set source $name retry_$index
+                }
+                lappend passes retry_$index
+            }
+        }
+
+        # Router markers left in the joined wiring: those of a pass whose
+        # nets all keep that pass's wiring
+        set markers_left 0
+        foreach index $passes {
+            foreach marker [marker_nets $dir/pass_$index.drc] {
+                set left 1
+                foreach name $marker {
+                    if {![dict exists $source $name] || [dict get $source $name] ne $index} {
+                        set left 0
+                    }
+                }
+                incr markers_left $left
+            }
+        }
+        set still_outside 0
+        dict for {name steps} $records {
+            if {[llength [outside_windows $name $steps]]} {
+                incr still_outside
+                puts "  outside its windows: $name (from pass [dict get $source $name])"
+            }
+        }
+        puts "trunk_passes: [llength $passes] passes joined, $markers_left router markers left in the joined\
+            wiring, $still_outside nets with wire on M2 to M5 outside their own windows"
         if {[info exists ::env(TRUNK_DAMAGE)]} {
             # Drop the first via of the first net that has one
             foreach name [lsort [dict keys $records]] {
@@ -487,6 +680,11 @@ switch -- $step {
             puts "trunk_passes: FAIL ([llength $open] trunk nets not connected)"
             exit 1
         }
+        if {$markers_left || $still_outside} {
+            puts "trunk_passes: FAIL ($markers_left router markers left, $still_outside nets outside their windows)"
+            exit 1
+        }
+        puts "trunk_passes: PASS (every trunk pin connected, no marker left, every net inside its windows)"
     }
 
     default {

@@ -1,6 +1,4 @@
-# Landings of the trunk pins: a via stack from each pin to an M6 track,
-# inside the pin's stub window and clear of the power wiring on every layer
-# (flow/trunk_stack.tcl). With LANDING_GATE set, exit 1 when a pin has none.
+# Landings of the trunk pins
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 source $project_root/flow/clock_nets.tcl
@@ -18,6 +16,7 @@ if {[catch {trunk_stack::stack_setup $block} count]} {
     exit 2
 }
 puts "trunk_windows: $count power shapes on M2 to M6"
+puts "trunk_windows: rules [trunk_stack::rules_text]"
 
 set started [clock seconds]
 set pins 0
@@ -28,10 +27,17 @@ if {![llength $nets]} {
     puts "trunk_windows: FAIL (no trunk net)"
     exit 2
 }
+set cut 0
 foreach net $nets {
+    set boxes [trunk_stack::net_boxes $net]
+    set windows [trunk_stack::net_windows $boxes]
     foreach iterm [$net getITerms] {
         incr pins
-        lassign [trunk_stack::pin_stack [trunk_stack::pin_rects $iterm]] layer stack
+        set window [dict get $windows [$iterm getName]]
+        if {$window ne [trunk_stack::grow [dict get $boxes [$iterm getName]]]} {
+            incr cut
+        }
+        lassign [trunk_stack::pin_stack [trunk_stack::pin_rects $iterm] 0 $window] layer stack
         if {$layer ne "ok"} {
             dict incr by_layer $layer
             set box [$iterm getBBox]
@@ -41,8 +47,8 @@ foreach net $nets {
         }
     }
 }
-puts "trunk_windows: $pins trunk pins on [llength $nets] nets, [llength $blocked] without a landing\
-    ([expr {[clock seconds] - $started}] s)"
+puts "trunk_windows: $pins trunk pins on [llength $nets] nets, $cut windows cut apart from their net's others,\
+    [llength $blocked] without a landing ([expr {[clock seconds] - $started}] s)"
 foreach layer {M1 M2 M3 M4 M5 M6} {
     if {[dict exists $by_layer $layer]} {
         puts "  stopped at $layer: [dict get $by_layer $layer]"

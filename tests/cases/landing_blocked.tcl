@@ -1,10 +1,4 @@
 # The landing check on pins known to be blocked
-#
-# Takes the first trunk pin that has a landing, lays a power shape of each
-# layer from M2 to M6 over its window in turn, and expects the check to
-# report the pin blocked at that layer. Then moves the pin's cell so that
-# the pin sits under the middle of an M6 strap pair, with no fake shape,
-# and expects it blocked at M6. Exits 1 on any other answer.
 
 set project_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $project_root/flow/clock_nets.tcl
@@ -36,7 +30,8 @@ if {$pin eq ""} {
     exit 2
 }
 set rects [trunk_stack::pin_rects $pin]
-puts "landing_blocked: [$pin getName] lands: [trunk_stack::pin_stack $rects]"
+set landing [trunk_stack::pin_stack $rects]
+puts "landing_blocked: [$pin getName] lands: $landing"
 
 set failed 0
 set margin [expr {round(0.25 * $dbu)}]
@@ -55,6 +50,42 @@ foreach layer {M2 M3 M4 M5 M6} {
         puts "landing_blocked: shape on $layer: answer $answer, expected $expected"
         set failed 1
     }
+}
+
+# Only the end-of-line rules block: M6 power over the window but for a
+# hole around the M6 end of the stack's VIA56, at the wide-shape spacing,
+# and a short M6 shape 0.036 um beyond the pad's right end, outside the
+# minimum spacing but inside the end-to-end spacing and the keep-out. With
+# the end-of-line rules switched off the pin must land through that pad.
+set saved $trunk_stack::shapes(M6)
+lassign [lindex $landing 1 end] vx vy
+lassign $trunk_stack::via_box(VIA56,M6) g1 h1 g2 h2
+set px1 [expr {$vx + $g1}]; set py1 [expr {$vy + $h1}]
+set px2 [expr {$vx + $g2}]; set py2 [expr {$vy + $h2}]
+set wide [trunk_stack::spacing_for M6 1000]
+set far [expr {round(1.0 * $dbu)}]
+set hx1 [expr {$px1 - $wide}]; set hy1 [expr {$py1 - $wide}]
+set hx2 [expr {$px2 + $wide}]; set hy2 [expr {$py2 + $wide}]
+set wx1 [expr {[$box xMin] - $far}]; set wy1 [expr {[$box yMin] - $far}]
+set wx2 [expr {[$box xMax] + $far}]; set wy2 [expr {[$box yMax] + $far}]
+trunk_stack::add_shape M6 $wx1 $wy1 $hx1 $wy2
+trunk_stack::add_shape M6 $hx2 $wy1 $wx2 $wy2
+trunk_stack::add_shape M6 $hx1 $wy1 $hx2 $hy1
+trunk_stack::add_shape M6 $hx1 $hy2 $hx2 $wy2
+set beyond [expr {round(0.036 * $dbu)}]
+trunk_stack::add_shape M6 [expr {$px2 + $beyond}] $py1 [expr {$px2 + $beyond + round(0.02 * $dbu)}] $py2
+set trunk_stack::end_of_line 0
+set without [lindex [trunk_stack::pin_stack $rects] 0]
+set trunk_stack::end_of_line 1
+set with [lindex [trunk_stack::pin_stack $rects] 0]
+set trunk_stack::shapes(M6) $saved
+if {$without eq "ok" && $with eq "M6"} {
+    puts "landing_blocked: line end beyond the VIA56 pad: lands without the end-of-line rules,\
+        blocked at M6 with them, as expected"
+} else {
+    puts "landing_blocked: line end beyond the VIA56 pad: answer '$without' without the end-of-line rules\
+        and '$with' with them, expected ok and M6"
+    set failed 1
 }
 
 # Under the middle of an M6 strap pair: find the pair nearest the pin and
