@@ -869,42 +869,72 @@ cell (0.57 um square), where the stack down to the pin may still jog on the
 lower layers.
 
 Closing M2 to M5 to the trunks outside 0.25 um of their pins does not meet
-the rule either (run ``trunk-windows-1``): some trunk pins lie where no via
-stack from the pin reaches an M6 track inside the pin's window. The flow
-therefore keeps the tree's cells where every trunk pin has such a landing
-(runs ``trunk-landing-1`` and ``trunk-passes-1``):
+the rule either (run ``trunk-windows-1``). Some trunk pins lie where no via
+stack from the pin reaches an M6 track inside the pin's window, and where
+two windows of one net overlap, the router joins the two pins below M6
+(run ``trunk-passes-1``). The flow therefore gives every trunk pin a window
+of its own, keeps the tree's cells where each pin has a via landing in its
+window, and routes the trunks alone before the other nets.
 
-* A landing is a stack of ``VIA12`` to ``VIA56`` on the layers' tracks,
-  joined on each layer along its direction and grown to its minimum area,
-  with its M2 to M5 metal inside the window and every shape on M2 to M6
-  clear of the power wiring by the layer's spacing, 0.072 um beside the
-  M5 and M6 straps and the wide grid via pads by the spacing tables.
-  ``flow/trunk_stack.tcl`` searches for one. On ``release-1.0``'s clock tree
-  155 of the 1,495 trunk pins had none, 115 beside an M6 strap pair and 40
-  beside an M5 pair.
-* After the tree and its hold repair, ``flow/trunk_clear.tcl`` moves each
-  clock buffer, inverter, clock gate or load cell with a blocked trunk pin
-  to the nearest site, in its row's orientation, where all of its trunk
-  pins land. The ordinary cells under the new site are moved aside by
-  legalization while every other cell stays ``LOCKED``. The stage fails
-  unless every trunk pin then lands, and leaves the cells with trunk pins
-  ``FIRM`` so that later legalization keeps them in place. The global-route
-  stage checks the landings again after its repairs.
-* The power grid was kept. Its static drop (``VDD`` 1.698%, ``VSS`` 1.579%
-  in ``release-1.0``, estimates) leaves 0.3% to the 2.0% limit, and the M5
-  and M6 pairs carry the current between the M7 mesh and the rails.
+*Windows.* A pin's window is its box grown by 0.25 um. Where the windows of
+two pins of one net come closer than 0.1 um, both are cut across the wider
+of the two gaps between the pins, at its middle, so that the two windows
+end 0.1 um apart. A cut window lies inside the pin's window of the rule
+check, so trunk metal on M2 to M5 inside it is a stub.
 
-A landing for every pin does not yet keep each trunk inside its own
-windows, since a window is open to every net that can reach it. ``make
-trunk-passes`` routes the trunks alone in passes over nets whose windows
-don't overlap, each pass with M2 to M5 closed outside its own windows and
-the earlier passes' wiring held, and joins the passes. On the cleared
-placement it left 137 pieces off M6 and M7 (run ``trunk-passes-1``): no
-trunk entered another net's window, but where two windows of one net
-overlap, the router joined the two pins below M6, and the rule counts a
-piece as a stub only inside one pin's window. The full flow does not yet
-route the trunks in passes, and the rule stays open until the windows of
-one net are also kept apart.
+*Landings.* A landing is a stack of ``VIA12`` to ``VIA56`` on the layers'
+tracks, joined on each layer along its direction and grown to the layer's
+minimum area, with its M2 to M5 metal inside the cut window. Every shape on
+M2 to M6 keeps from the power wiring the layer's spacing (0.072 um beside
+the straps and the wide grid via pads, by the spacing tables), its
+end-of-line spacing and keep-out, and its corner spacing, all read from the
+technology LEF. The M2 to M5 shapes keep the same distances from the edge
+of the window, which the trunk route closes with wide obstructions (0.072
+um on M4 and M5, 0.031 um on M2 and M3). The corner rule is taken as a
+square and the keep-out as its whole region, both stricter than the LEF.
+``flow/trunk_stack.tcl`` searches for a landing depth first, from the pin's
+M1 shapes upwards, nearest the middle of the window first.
+
+*Placement.* After the tree and its hold repair, ``flow/trunk_clear.tcl``
+moves each clock buffer, inverter, clock gate or load cell with a pin
+without a landing to the nearest site, in its row's orientation, where all
+of its trunk pins land and every landed pin of the same nets whose window
+the move cuts still lands. Each ordinary cell under the new site counts as
+10 sites of distance. A move changes its neighbours' cut windows, so the
+stage surveys the pins again and moves what is still blocked, for up to
+four rounds. The ordinary cells under the new sites are then moved aside by
+legalization while every other cell stays ``LOCKED``. The stage fails
+unless every trunk pin lands, and leaves the cells with trunk pins ``FIRM``
+so that later legalization keeps them in place. The global-route stage
+checks the landings again after its repairs. The power grid was kept: its
+static drop (``VDD`` 1.698%, ``VSS`` 1.579% in ``release-1.0``, estimates)
+leaves 0.3% to the 2.0% limit.
+
+*Routing.* ``make trunk-passes`` routes the trunks alone on the global-route
+database, in passes over nets whose windows lie at least 0.1 um apart
+(a greedy colouring of the conflict graph, DSATUR). Each pass removes the
+other signal nets and the cells more than 2 um from every window, closes M2
+to M5 outside its windows, and holds the wiring of the earlier passes as
+obstructions. Around each window lie two strips 0.024 um wide and 0.024 um
+apart, and beyond 0.1 um the rest of the die is closed by wide rectangles.
+A strip narrower than the spacing table's 0.025 um needs only the minimum
+spacing from a wire, and no wire fits between the strips. A wide
+obstruction at the window's edge would need 0.072 um, which the router
+broke at the edges of some windows (run ``trunk-passes-2``). Each pass
+records its nets' wires step by step (layers, vias, rules and pins), so that
+the join and the detailed route can write them into other databases of the
+same design. A pass opens its windows to every net in it, so a net whose
+wire leaves its own windows, or that has a router marker, is routed again
+alone afterwards with only its own windows open. The join writes all passes
+into one database and checks that every trunk pin is connected through its
+net's metal.
+
+On the placement moved from ``release-1.0``'s clock tree (run
+``trunk-landing-2``) the trunk route alone passes the rule check, with no
+piece off M6 and M7 and every pin connected, and leaves two router markers
+at one pin (run ``trunk-passes-2``). There the trunks of earlier passes
+took the M6 tracks of the pin's only landing. The full flow does not route
+the trunks in passes yet, so the rule stays open in the routed design.
 
 RTL freeze
 ----------

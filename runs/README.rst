@@ -34,6 +34,8 @@ records below give the cause, the fix and the figures of each.
 * ``trunk-windows-1.rst``: the trunks routed alone with M2 to M5 closed outside the pin windows, the fifth attempt at the trunk rule
 * ``trunk-landing-1.rst``: the via landing check of every trunk pin, and the tree cells moved clear of the straps (sixth attempt, steps 1 and 2)
 * ``trunk-passes-1.rst``: the trunks routed alone in passes over nets whose windows don't overlap (sixth attempt, step 3)
+* ``trunk-landing-2.rst``: cut windows, the end-of-line and corner rules in the landing check, and the tree cells moved again (seventh attempt, steps 1 and 2)
+* ``trunk-passes-2.rst``: the trunks routed alone in cut windows, with narrow obstruction strips and nets routed again alone (seventh attempt, step 3)
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It

@@ -26,3 +26,5 @@ release-1.0,8eed32a,make signoff from a clean checkout (one run),+4.43,0,+4.95,0
 trunk-windows-1,da5b30a,detailed route of the 236 trunk nets alone with M2 to M5 closed outside 0.25 um pin windows (release-1.0 global-route database),,,,,114,,"rule check: 388 trunk pieces off M6/M7 (1378 in trunk-alone-1); 114 router violations after 16 iterations, 84 of them at 45 of the 84 trunk pins that lie under M6 strap pairs with no M6 landing in their window; 47 min at 12 threads, peak 20.8 GB; not taken to a full route"
 trunk-landing-1,415f806,landing check and tree-cell moves on the release-1.0 clock-tree database; global route of the moved placement,+22.0,0,-49.0,0,,,"155 of 1495 trunk pins without a via landing in release-1.0 (115 at M6, 40 at M5), 0 after 145 tree cells moved (59.9 um) and 135 cells moved aside; setup and hold at placement parasitics unchanged (21.9/-49.0 ps before); global route overflow 0, 0 blocked pins after its repairs; stage 1196 s"
 trunk-passes-1,3bea964,trunks routed alone in 9 passes on the trunk-landing-1 global route,,,,,3,,"rule check: 137 trunk pieces off M6/M7 on 100 nets (136 join two overlapping windows of one net); 3 router violations (M5 against the window obstructions); 1497 of 1497 trunk pins connected; 51 min of routing at 12 threads; not taken to a full run"
+trunk-landing-2,85a6636,landing check with end-of-line and corner rules on cut windows; tree-cell moves on the release-1.0 clock-tree database; global route of the moved placement,+19.4,0,+5.2,0,,,"189 of 1495 trunk pins without a landing in release-1.0 (474 windows cut; 155 blocked uncut, 34 by the cuts), 0 after 177 tree cells moved (90.3 um, at most 2.21 um) and 175 cells moved aside (at most 11.9 um); placement setup 21.9 to 22.0 ps, hold -49.0 to -49.3 ps; global route overflow 0, 75263 cells, 13399 hold buffers, 0 blocked pins; WNS and hold are the global-route repair report; stage 1786 s"
+trunk-passes-2,85a6636,trunks routed alone in 9 passes and 2 retries on the trunk-landing-2 global route,,,,,2,,"rule check PASS: 0 trunk pieces off M6/M7, 7960 stubs; 2 router markers at one pin (clkbuf_5_19_0_clk_buffered_regs/Y, M5 0.020 um from the window edge, its landing taken by earlier passes' M6 trunks); 1497 of 1497 trunk pins connected; 61 min at 12 threads; gate missed, not taken to a full run"

@@ -141,3 +141,13 @@ Run time
 The passes took 3,078 s of routing (51 min) at 12 threads, most of it in
 the first three passes, whose nets spread over the die; peak memory was
 about 16 GB a pass. The plan and the join took under a minute each.
+
+Corrections
+-----------
+
+Two statements above were found wrong in ``trunk-passes-2``. The piece of
+``clknet_2_1_0_clk_buffered`` lies in the window of another net routed in
+the same pass (``clkbuf_leaf_65_clk_buffered_regs/A``), so a net did enter
+another net's window. The 1.296 um of M2 on ``clknet_leaf_105_clk_buffered``
+joins the load ``clkload72/A`` and the buffer output
+``clkbuf_leaf_105_clk_buffered/Y``, not two clock-gate pins.
