@@ -255,6 +255,29 @@ switch -- $step {
         close $channel
         puts "trunk_passes: [llength $trunks] trunk nets in [llength $groups] groups of\
             [join [lmap group $groups {llength $group}] {, }] nets"
+
+        # Keep the M6 end of each pin's landing, from the landing check, so
+        # that the passes before the pin's own leave it free
+        trunk_stack::stack_setup $block
+        set channel [open $dir/landings.txt w]
+        set blocked 0
+        foreach net $trunks {
+            set windows [trunk_stack::net_windows [trunk_stack::net_boxes $net]]
+            foreach iterm [$net getITerms] {
+                lassign [trunk_stack::pin_stack [trunk_stack::pin_rects $iterm] 0 \
+                    [dict get $windows [$iterm getName]]] answer stack
+                if {$answer ne "ok"} {
+                    incr blocked
+                    continue
+                }
+                puts $channel [list [$net getName] [$iterm getName] {*}[lindex $stack end]]
+            }
+        }
+        close $channel
+        if {$blocked} {
+            stop "$blocked trunk pins without a landing"
+        }
+        puts "trunk_passes: the landing of every trunk pin kept in $dir/landings.txt"
     }
 
     pass {
@@ -406,6 +429,29 @@ switch -- $step {
         }
         set cover [llength $cover]
 
+        # The M6 ends of the landings of the pins that this pass does not
+        # route, as obstructions
+        set landings 0
+        set file $dir/landings.txt
+        if {![file readable $file]} {
+            stop "no $file: run the plan step first"
+        }
+        set pad [lindex [lmap box [[$tech findVia VIA56] getBoxes] {
+            expr {[[$box getTechLayer] getName] eq "M6" ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : [continue]}
+        }] 0]
+        lassign $pad g1 h1 g2 h2
+        set channel [open $file]
+        while {[gets $channel line] >= 0} {
+            lassign $line net_name pin_name vx vy
+            if {[lsearch -exact $names $net_name] >= 0} {
+                continue
+            }
+            odb::dbObstruction_create $block [$tech findLayer M6] [expr {$vx + $g1}] [expr {$vy + $h1}] \
+                [expr {$vx + $g2}] [expr {$vy + $h2}]
+            incr landings
+        }
+        close $channel
+
         # The wiring of the passes before this one, as obstructions
         set held 0
         set routing [dict create]
@@ -429,8 +475,8 @@ switch -- $step {
             }
         }
         puts "trunk_passes: pass $pass, [llength $names] nets, $removed nets removed, M2 to M5 closed outside\
-            [llength $windows] windows by $cover rectangles a layer ($frames in frames), $held boxes of earlier\
-            passes held"
+            [llength $windows] windows by $cover rectangles a layer ($frames in frames), $landings landings of\
+            other pins kept on M6, $held boxes of earlier passes held"
 
         set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
         set started [clock seconds]
