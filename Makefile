@@ -17,13 +17,14 @@ ORFS_ARGS = -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME
 ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(FLOW_VARIANT)
 
 RESULTS = $(WORK_HOME)/results/asap7/defect_screen/$(FLOW_VARIANT)
+TRUNK_DIR = build/trunk_passes
 
 # The ECO round writes a variant of its own, which holds the final layout
 ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage trunk-closeup trunk-closeup-cut scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
+.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt trunks finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage trunk-closeup trunk-closeup-cut scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
 
 synth:
 	$(ORFS) synth
@@ -45,8 +46,17 @@ cts:
 grt:
 	$(ORFS) grt
 
-# Detailed route, fill, final report and GDS
-finish:
+# The clock trunks routed alone on the global-route database (trunk-passes),
+# gated on the join's checks and the rule check of the joined database. Their
+# records go into the detailed route.
+trunks: grt
+	$(MAKE) --no-print-directory $(TRUNK_DIR)/trunks.records
+
+$(TRUNK_DIR)/trunks.records: $(RESULTS)/5_1_grt.odb scripts/trunk_passes.tcl flow/trunk_stack.tcl flow/trunk_wires.tcl
+	$(MAKE) --no-print-directory trunk-passes || (rm -f $@; exit 1)
+
+# Detailed route with the trunks held, fill, final report and GDS
+finish: trunks
 	$(ORFS) finish
 
 # ECO round on the routed database with extracted parasitics, then the final
@@ -180,7 +190,6 @@ landing-blocked:
 # The trunks routed alone in passes over nets whose pin windows don't
 # overlap, joined into one database, with its connection and design-rule
 # checks, then the rule check
-TRUNK_DIR = build/trunk_passes
 TRUNK_ENV = GRT_ODB=$(RESULTS)/5_1_grt.odb TRUNK_DIR=$(TRUNK_DIR) NUM_CORES=$(NUM_CORES)
 
 trunk-passes:

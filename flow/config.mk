@@ -103,5 +103,11 @@ export CAP_MARGIN = 20
 export MIN_CLK_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
+# The trunks are routed alone after the global route (make trunks) and
+# held as special wiring through the detailed route of the other nets
+export TRUNK_RECORDS ?= $(PROJECT_ROOT)/build/trunk_passes/trunks.records
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_drt.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl
+
 # Sign-off parasitics for the power straps
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

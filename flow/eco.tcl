@@ -9,6 +9,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 puts "eco: read $::env(ECO_INPUT)"
 
+# Record the trunks, which are held through the detailed route
+source $::env(PROJECT_ROOT)/flow/trunk_hold.tcl
+set trunk_records [trunk_hold::recorded]
+
 # Give the parasitics of a SPEF to each corner
 proc read_parasitics {spef} {
     foreach corner $::env(CORNERS) {
@@ -208,6 +212,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # router can stop on pins of untouched nets next to a changed cell (DRT-1231).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 set attempts [expr {[dict size $dirty] ? 3 : 0}]
+foreach name [dict keys $dirty] {
+    if {[dict exists $trunk_records $name]} {
+        error "eco: the round changed the pins of the trunk $name"
+    }
+}
+if {$attempts} {
+    trunk_hold::hold $trunk_records
+}
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     puts "eco: detailed route, attempt $attempt"
     utl::teeStringBegin
@@ -224,6 +236,9 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
 }
 set violations [expr {$attempts ? [drt::detailed_route_num_drvs] : 0}]
 puts "eco: detailed route ended with $violations violations"
+if {$attempts} {
+    trunk_hold::release
+}
 if {$violations > 0 || ![design_is_routed -verbose]} {
     write_db $::env(RESULTS_DIR)/6_eco-failed.odb
     error "eco: the routed database is not clean, see $::env(REPORTS_DIR)/6_eco_drc.rpt"

@@ -210,8 +210,9 @@ proc read_records {file} {
 
 # Metal boxes of a recorded wire as {layer x1 y1 x2 y2 group}. The boxes of
 # one via share a group number, and each segment or patch has its own. A
-# point without an extension ends its segment half a width beyond it.
-proc record_boxes {steps} {
+# point without an extension ends its segment half a width beyond it. With
+# with_vias set, each via is one item {via tech_via|via NAME x y group}.
+proc record_boxes {steps {with_vias 0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set boxes {}
@@ -270,10 +271,14 @@ proc record_boxes {steps} {
                     set via [$tech findVia [lindex $step 1]]
                 }
                 incr group
-                foreach box [$via getBoxes] {
-                    if {[[$box getTechLayer] getType] eq "ROUTING"} {
-                        lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] \
-                            [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $group]
+                if {$with_vias} {
+                    lappend boxes [list via [lindex $step 0] [lindex $step 1] $x $y $group]
+                } else {
+                    foreach box [$via getBoxes] {
+                        if {[[$box getTechLayer] getType] eq "ROUTING"} {
+                            lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] \
+                                [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $group]
+                        }
                     }
                 }
                 if {[$via getBottomLayer] eq $layer} {
@@ -296,3 +301,37 @@ proc record_boxes {steps} {
     return $boxes
 }
 
+# Hold a net's recorded wire as special wiring of the net, so that the
+# detailed router keeps it and routes the other nets around it
+proc wire_hold {net steps} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set count 0
+    foreach item [record_boxes $steps 1] {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item - kind name x y
+            set via [expr {$kind eq "via" ? [block_via $block $name] : [$tech findVia $name]}]
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $item layer x1 y1 x2 y2
+            odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        }
+        incr count
+    }
+    $net setSpecial
+    $net setWireOrdered 0
+    return $count
+}
+
+# Give a held net its recorded wire back as ordinary wiring
+proc wire_release {net steps} {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    wire_replay $net $steps
+}

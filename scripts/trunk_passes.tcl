@@ -730,6 +730,9 @@ switch -- $step {
             puts "trunk_passes: FAIL ($markers_left router markers left, $still_outside nets outside their windows)"
             exit 1
         }
+        if {![info exists ::env(TRUNK_PARTIAL)]} {
+            write_records $dir/trunks.records $records
+        }
         puts "trunk_passes: PASS (every trunk pin connected, no marker left, every net inside its windows)"
     }
 

@@ -1,0 +1,3 @@
+# Trunks written back after the detailed route
+
+trunk_hold::release
