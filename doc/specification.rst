@@ -929,12 +929,23 @@ alone afterwards with only its own windows open. The join writes all passes
 into one database and checks that every trunk pin is connected through its
 net's metal.
 
-On the placement moved from ``release-1.0``'s clock tree (run
-``trunk-landing-2``) the trunk route alone passes the rule check, with no
-piece off M6 and M7 and every pin connected, and leaves two router markers
-at one pin (run ``trunk-passes-2``). There the trunks of earlier passes
-took the M6 tracks of the pin's only landing. The full flow does not route
-the trunks in passes yet, so the rule stays open in the routed design.
+The passes before a pin's own could take the M6 tracks of its only
+landing (run ``trunk-passes-2``), so every pass also obstructs the M6 pad
+of the landing of each pin that it does not route. On the placement moved
+from ``release-1.0``'s clock tree (run ``trunk-landing-2``) the trunk route
+then passes the rule check with no piece off M6 and M7, no router marker
+and every pin connected (run ``trunk-passes-3``).
+
+``make trunks`` runs the passes after the global route and keeps their
+records only when the join and the rule check pass. The detailed route
+holds every trunk net as special wiring of its own net from the records,
+routes the other nets around them and writes the trunks back as ordinary
+wiring, checked against the records. The stored pin access is cleared
+before that route, because the router otherwise ends in a segmentation
+fault when it writes back the access points of the held nets' pins. The
+ECO round holds the trunks the same way around its own detailed route. The
+flow has not yet been run to the routed design this way, so the rule stays
+open there.
 
 RTL freeze
 ----------

@@ -36,6 +36,7 @@ records below give the cause, the fix and the figures of each.
 * ``trunk-passes-1.rst``: the trunks routed alone in passes over nets whose windows don't overlap (sixth attempt, step 3)
 * ``trunk-landing-2.rst``: cut windows, the end-of-line and corner rules in the landing check, and the tree cells moved again (seventh attempt, steps 1 and 2)
 * ``trunk-passes-2.rst``: the trunks routed alone in cut windows, with narrow obstruction strips and nets routed again alone (seventh attempt, step 3)
+* ``trunk-passes-3.rst``: the same with every pin's landing kept free on M6 in the other passes, which meets the gate of step 3 (seventh attempt)
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It

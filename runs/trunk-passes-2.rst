@@ -103,7 +103,8 @@ attempt needs: each pin's landing reserved on M6 (and its ``VIA56``) as an
 obstruction in every pass that does not route that pin, so that the
 earlier trunks leave it free. A trial that instead closed the V4 and V5
 cuts in a band inside each window edge ended that net's route alone with 3
-markers and was not kept.
+markers and was not kept. The reservation was built and run next, as
+``trunk-passes-3``.
 
 Close-up
 --------
