@@ -54,3 +54,11 @@ reason = "both resets are asynchronous at their pins and pass a two-flop synchro
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "the two low byte address bits are ignored, because every register is one 32-bit word"
+
+# The trunks are routed alone on the global-route database and held through
+# the detailed route and the ECO round, so placement and clock tree must
+# come out of both as that database left them
+[frozen]
+start = "build/flow/results/asap7/defect_screen/base/5_1_grt.odb"
+keep = ["placement", "clock_tree", "pins", "outline"]
+reason = "the trunks are routed on the global-route database and held through the detailed route and the ECO round, whose repair may only add cells and resize cells in place"
