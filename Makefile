@@ -67,19 +67,27 @@ finish: trunks
 eco: finish
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/trunk_corners.tcl
 	rm -f $@
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_1 \
 		ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb
+	$(call trunk_corners,6_corners_1)
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(ORFS_ECO) do-6_report
 	if [ -s $(FINAL)/6_eco_left.txt ]; then \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
 			ECO_INPUT=$(CURDIR)/$(FINAL)/6_final.odb && \
+		$(call trunk_corners,6_corners_2) && \
 		cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc && \
 		$(ORFS_ECO) do-6_report; \
 	fi
 	$(ORFS_ECO) do-gds
+
+# Signal wires that end diagonally too close to a trunk shape routed again,
+# since the detailed route holds the trunks as special wiring and does not
+# check their corners (run route-6)
+trunk_corners = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/trunk_corners.tcl RUN_LOG_NAME_STEM=$(1) \
+	ECO_INPUT=$(CURDIR)/$(FINAL)/6_1_fill.odb CORNER_OUTPUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
 
 # Hand-off views: abstract, timing model and parasitics of each corner,
 # netlist, GDS and constraints. Each corner runs in a session of its own,

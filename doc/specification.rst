@@ -532,9 +532,9 @@ The ``clk`` trunk enters at the middle of the north edge, over the shared
 channel. It runs south on M7 and branches west and east on M6 to the ingest
 strip, the three plane channels and the east column. Every clock net above
 the last buffer level ahead of the flops is a trunk and stays on M6 and M7,
-and leaf nets use the signal layers. In run ``route-4``, 1,441 pieces of
-trunk wire still lie off M6 and M7, which is the one rule that the block
-misses (see Manufacturability rules). The farthest registers, at the south
+and leaf nets use the signal layers. In release 1.0 (run ``route-4``), 1,441
+pieces of trunk wire lie off M6 and M7. The flow with the trunk route of
+the Manufacturability rules leaves none (run ``route-6``). The farthest registers, at the south
 corners, are about 100 + 168 = 268 um of wire from the clock pin, so the
 tree is built and checked at the slow corner, where the insertion is
 largest. ``axi_aclk`` has a small tree of its own near the north edge,
@@ -943,9 +943,16 @@ routes the other nets around them and writes the trunks back as ordinary
 wiring, checked against the records. The stored pin access is cleared
 before that route, because the router otherwise ends in a segmentation
 fault when it writes back the access points of the held nets' pins. The
-ECO round holds the trunks the same way around its own detailed route. The
-flow has not yet been run to the routed design this way, so the rule stays
-open there.
+ECO round holds the trunks the same way around its own detailed route.
+
+Run ``route-6`` took this flow through ``make signoff``. The rule check
+found no trunk piece off M6 and M7, but the router does not check the
+convex corner rule of M2 and M3 (0.020 um) against held special wiring,
+and left 39 signal wires 0.018 um diagonally from a trunk shape.
+``flow/trunk_corners.tcl`` repairs this on the routed database. It flags
+every signal shape that comes diagonally within the corner spacing of a
+trunk shape on M2 to M5, blocks the square beyond each such trunk corner,
+and routes the flagged signal nets again with the trunks held.
 
 RTL freeze
 ----------

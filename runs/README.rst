@@ -37,6 +37,7 @@ records below give the cause, the fix and the figures of each.
 * ``trunk-landing-2.rst``: cut windows, the end-of-line and corner rules in the landing check, and the tree cells moved again (seventh attempt, steps 1 and 2)
 * ``trunk-passes-2.rst``: the trunks routed alone in cut windows, with narrow obstruction strips and nets routed again alone (seventh attempt, step 3)
 * ``trunk-passes-3.rst``: the same with every pin's landing kept free on M6 in the other passes, which meets the gate of step 3 (seventh attempt)
+* ``route-6.rst``: make signoff with the trunk stage, whose rule check passes and whose routing fails on the corner rule between held trunks and signal wires
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It

@@ -29,3 +29,4 @@ trunk-passes-1,3bea964,trunks routed alone in 9 passes on the trunk-landing-1 gl
 trunk-landing-2,85a6636,landing check with end-of-line and corner rules on cut windows; tree-cell moves on the release-1.0 clock-tree database; global route of the moved placement,+19.4,0,+5.2,0,,,"189 of 1495 trunk pins without a landing in release-1.0 (474 windows cut; 155 blocked uncut, 34 by the cuts), 0 after 177 tree cells moved (90.3 um, at most 2.21 um) and 175 cells moved aside (at most 11.9 um); placement setup 21.9 to 22.0 ps, hold -49.0 to -49.3 ps; global route overflow 0, 75263 cells, 13399 hold buffers, 0 blocked pins; WNS and hold are the global-route repair report; stage 1786 s"
 trunk-passes-2,85a6636,trunks routed alone in 9 passes and 2 retries on the trunk-landing-2 global route,,,,,2,,"rule check PASS: 0 trunk pieces off M6/M7, 7960 stubs; 2 router markers at one pin (clkbuf_5_19_0_clk_buffered_regs/Y, M5 0.020 um from the window edge, its landing taken by earlier passes' M6 trunks); 1497 of 1497 trunk pins connected; 61 min at 12 threads; gate missed, not taken to a full run"
 trunk-passes-3,9f56d43,trunks routed alone in 9 passes and 3 retries on the trunk-landing-2 global route with every landing kept free on M6,,,,,0,,"gate met: rule check PASS with 0 trunk pieces off M6/M7 (7929 stubs), 0 router markers, 1497 of 1497 trunk pins connected; 71 min at 8 threads; not yet taken to a full run"
+route-6,ab32245,"make signoff from a clean clone with the trunk stage: landing moves, global route, trunk passes, detailed route with the trunks held, ECO round, views and the signoff command",+11.85,0,+5.05,0,39,11024,"rule check PASS with 0 trunk pieces off M6/M7 (7929 stubs) and every own check passing; signoff FAIL on routing (39 corner-spacing markers between held trunk shapes on M2/M3 and signal wires) and drc (16 M3.S.6; 15 and 17 in seeds 11 and 12); [frozen] against 5_1_grt pass; clk skew 72.2 ps at SS; 75260 placed cells, 13403 hold buffers; flow stages built from 25a1282, signoff config of ab32245"

@@ -1,0 +1,138 @@
+# Corner spacing between trunks and signal wires
+
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_ROOT)/flow/trunk_hold.tcl
+puts "trunk_corners: read $::env(ECO_INPUT)"
+
+# The detailed router holds the trunks as special wiring and does not check
+# the convex corner spacing of their shapes against the signal wires it
+# lays beside them (run route-6). These are the kit's values, in um.
+set corner_spacing {M2 0.020 M3 0.020 M4 0.040 M5 0.040}
+set units [$block getDbUnitsPerMicron]
+set bin [expr {$units}]
+
+# Bin the trunks' shapes below M6
+set trunk_records [trunk_hold::recorded]
+set trunk_boxes {}
+dict for {name steps} $trunk_records {
+    foreach box [record_boxes $steps] {
+        lassign $box layer x1 y1 x2 y2
+        if {![dict exists $corner_spacing $layer]} {
+            continue
+        }
+        set index [llength $trunk_boxes]
+        lappend trunk_boxes [list $name $layer $x1 $y1 $x2 $y2]
+        for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+            for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+                lappend bins($layer,$bx,$by) $index
+            }
+        }
+    }
+}
+puts "trunk_corners: [llength $trunk_boxes] trunk shapes on M2 to M5"
+
+# Find signal shapes whose corner lies diagonally within the corner spacing
+# of a trunk shape, with no parallel run between them
+proc corner_pairs {} {
+    global bins trunk_boxes trunk_records corner_spacing units bin
+    set pairs {}
+    set walked 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $trunk_records [$net getName]]} {
+            continue
+        }
+        if {[incr walked] % 20000 == 0} {
+            puts "trunk_corners: $walked signal nets walked"
+        }
+        foreach box [record_boxes [wire_record $net]] {
+            lassign $box layer x1 y1 x2 y2
+            if {![dict exists $corner_spacing $layer]} {
+                continue
+            }
+            set spacing [expr {round([dict get $corner_spacing $layer] * $units)}]
+            set near {}
+            for {set bx [expr {($x1 - $spacing) / $bin}]} {$bx <= ($x2 + $spacing) / $bin} {incr bx} {
+                for {set by [expr {($y1 - $spacing) / $bin}]} {$by <= ($y2 + $spacing) / $bin} {incr by} {
+                    if {[info exists bins($layer,$bx,$by)]} {
+                        lappend near {*}$bins($layer,$bx,$by)
+                    }
+                }
+            }
+            foreach index [lsort -unique -integer $near] {
+                lassign [lindex $trunk_boxes $index] trunk - a1 b1 a2 b2
+                set dx [expr {max($x1 - $a2, $a1 - $x2)}]
+                set dy [expr {max($y1 - $b2, $b1 - $y2)}]
+                if {$dx >= 0 && $dy >= 0 && max($dx, $dy) < $spacing} {
+                    lappend pairs [list [$net getName] $trunk $layer $index $x1 $y1 $x2 $y2]
+                }
+            }
+        }
+    }
+    puts "trunk_corners: [llength $pairs] signal shapes within corner spacing of a trunk shape"
+    return $pairs
+}
+set pairs [corner_pairs]
+foreach pair $pairs {
+    lassign $pair signal trunk layer index x1 y1 x2 y2
+    puts [format "trunk_corners: %s and %s on %s at %.3f %.3f um" $trunk $signal $layer \
+        [expr {double($x1 + $x2) / 2 / $units}] [expr {double($y1 + $y2) / 2 / $units}]]
+}
+if {![llength $pairs]} {
+    write_db $::env(CORNER_OUTPUT)
+    puts "trunk_corners: nothing to repair"
+    exit
+}
+
+# Block the diagonal square beyond each trunk corner on the layer, so that
+# the signal nets routed again keep their corners clear of it
+set obstructions {}
+foreach pair $pairs {
+    lassign $pair signal trunk layer index x1 y1 x2 y2
+    lassign [lindex $trunk_boxes $index] - - a1 b1 a2 b2
+    set spacing [expr {round([dict get $corner_spacing $layer] * $units)}]
+    if {$x1 >= $a2} {
+        set ox1 $a2
+        set ox2 [expr {$a2 + $spacing}]
+    } else {
+        set ox1 [expr {$a1 - $spacing}]
+        set ox2 $a1
+    }
+    if {$y1 >= $b2} {
+        set oy1 $b2
+        set oy2 [expr {$b2 + $spacing}]
+    } else {
+        set oy1 [expr {$b1 - $spacing}]
+        set oy2 $b1
+    }
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $ox1 $oy1 $ox2 $oy2]
+}
+
+# Route the signal nets again with the trunks held
+set signals [lsort -unique [lmap pair $pairs {lindex $pair 0}]]
+global_route -start_incremental
+foreach name $signals {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+puts "trunk_corners: [llength $signals] signal nets lose their wires, [llength $obstructions] corner squares blocked"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_corners.rpt
+trunk_hold::hold $trunk_records
+detailed_route -output_drc $::env(REPORTS_DIR)/6_corners_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+trunk_hold::release
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+puts "trunk_corners: detailed route ended with $violations violations"
+if {$violations > 0 || ![design_is_routed -verbose]} {
+    error "trunk_corners: the routed database is not clean"
+}
+
+# Count the signal shapes still near a trunk corner. The count is stricter
+# than the rule, because it takes every box corner as convex.
+set left [llength [corner_pairs]]
+write_db $::env(CORNER_OUTPUT)
+puts "trunk_corners: wrote $::env(CORNER_OUTPUT), $left signal shapes still within corner spacing of a trunk shape"
