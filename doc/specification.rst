@@ -952,7 +952,10 @@ and left 39 signal wires 0.018 um diagonally from a trunk shape.
 ``flow/trunk_corners.tcl`` repairs this on the routed database. It flags
 every signal shape that comes diagonally within the corner spacing of a
 trunk shape on M2 to M5, blocks the square beyond each such trunk corner,
-and routes the flagged signal nets again with the trunks held.
+and routes the flagged signal nets again with the trunks held. It repeats
+this, with the squares kept, until nothing is flagged, three rounds at
+most, because a net routed again can end beside another trunk corner. One
+round on route-6's database left 4 of the 39 markers.
 
 RTL freeze
 ----------

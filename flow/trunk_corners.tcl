@@ -75,64 +75,57 @@ proc corner_pairs {} {
     puts "trunk_corners: [llength $pairs] signal shapes within corner spacing of a trunk shape"
     return $pairs
 }
-set pairs [corner_pairs]
-foreach pair $pairs {
-    lassign $pair signal trunk layer index x1 y1 x2 y2
-    puts [format "trunk_corners: %s and %s on %s at %.3f %.3f um" $trunk $signal $layer \
-        [expr {double($x1 + $x2) / 2 / $units}] [expr {double($y1 + $y2) / 2 / $units}]]
-}
-if {![llength $pairs]} {
-    write_db $::env(CORNER_OUTPUT)
-    puts "trunk_corners: nothing to repair"
-    exit
-}
-
-# Block the diagonal square beyond each trunk corner on the layer, so that
-# the signal nets routed again keep their corners clear of it
+# Block the diagonal square beyond each flagged trunk corner on its layer,
+# and route the signal nets again with the trunks held. The squares stay
+# for later rounds, since a net routed again can end near another corner.
 set obstructions {}
-foreach pair $pairs {
-    lassign $pair signal trunk layer index x1 y1 x2 y2
-    lassign [lindex $trunk_boxes $index] - - a1 b1 a2 b2
-    set spacing [expr {round([dict get $corner_spacing $layer] * $units)}]
-    if {$x1 >= $a2} {
-        set ox1 $a2
-        set ox2 [expr {$a2 + $spacing}]
-    } else {
-        set ox1 [expr {$a1 - $spacing}]
-        set ox2 $a1
+set pairs [corner_pairs]
+for {set round 1} {[llength $pairs] && $round <= 3} {incr round} {
+    foreach pair $pairs {
+        lassign $pair signal trunk layer index x1 y1 x2 y2
+        puts [format "trunk_corners: %s and %s on %s at %.3f %.3f um" $trunk $signal $layer \
+            [expr {double($x1 + $x2) / 2 / $units}] [expr {double($y1 + $y2) / 2 / $units}]]
+        lassign [lindex $trunk_boxes $index] - - a1 b1 a2 b2
+        set spacing [expr {round([dict get $corner_spacing $layer] * $units)}]
+        if {$x1 >= $a2} {
+            set ox1 $a2
+            set ox2 [expr {$a2 + $spacing}]
+        } else {
+            set ox1 [expr {$a1 - $spacing}]
+            set ox2 $a1
+        }
+        if {$y1 >= $b2} {
+            set oy1 $b2
+            set oy2 [expr {$b2 + $spacing}]
+        } else {
+            set oy1 [expr {$b1 - $spacing}]
+            set oy2 $b1
+        }
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $ox1 $oy1 $ox2 $oy2]
     }
-    if {$y1 >= $b2} {
-        set oy1 $b2
-        set oy2 [expr {$b2 + $spacing}]
-    } else {
-        set oy1 [expr {$b1 - $spacing}]
-        set oy2 $b1
-    }
-    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $ox1 $oy1 $ox2 $oy2]
-}
 
-# Route the signal nets again with the trunks held
-set signals [lsort -unique [lmap pair $pairs {lindex $pair 0}]]
-global_route -start_incremental
-foreach name $signals {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+    set signals [lsort -unique [lmap pair $pairs {lindex $pair 0}]]
+    global_route -start_incremental
+    foreach name $signals {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    puts "trunk_corners: round $round, [llength $signals] signal nets lose their wires, [llength $obstructions] corner squares blocked"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_corners.rpt
+    trunk_hold::hold $trunk_records
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_corners_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    trunk_hold::release
+    puts "trunk_corners: round $round, detailed route ended with $violations violations"
+    if {$violations > 0 || ![design_is_routed -verbose]} {
+        error "trunk_corners: the routed database is not clean"
+    }
+
+    # The count is stricter than the rule, because it takes every box
+    # corner as convex
+    set pairs [corner_pairs]
 }
-puts "trunk_corners: [llength $signals] signal nets lose their wires, [llength $obstructions] corner squares blocked"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_corners.rpt
-trunk_hold::hold $trunk_records
-detailed_route -output_drc $::env(REPORTS_DIR)/6_corners_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-trunk_hold::release
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
-puts "trunk_corners: detailed route ended with $violations violations"
-if {$violations > 0 || ![design_is_routed -verbose]} {
-    error "trunk_corners: the routed database is not clean"
-}
-
-# Count the signal shapes still near a trunk corner. The count is stricter
-# than the rule, because it takes every box corner as convex.
-set left [llength [corner_pairs]]
 write_db $::env(CORNER_OUTPUT)
-puts "trunk_corners: wrote $::env(CORNER_OUTPUT), $left signal shapes still within corner spacing of a trunk shape"
+puts "trunk_corners: wrote $::env(CORNER_OUTPUT), [llength $pairs] signal shapes still within corner spacing of a trunk shape"

@@ -154,12 +154,47 @@ Own checks
 The repair
 ----------
 
-``flow/trunk_corners.tcl`` is a repair step on the ECO round's database.
-It bins the trunks' shapes on M2 to M5 and flags each signal shape whose
-corner lies diagonally within the corner spacing of a trunk shape (0.020 um
-on M2 and M3, 0.040 um on M4 and M5), with no parallel run between them.
-It then blocks the diagonal square beyond each flagged trunk corner on its
-layer, removes the signal nets' wires and routes them again with the
-trunks held, and removes the blockages. On this build it flagged 76 trunk
-and signal pairs, all 39 of the signoff command's among them, and 74
-signal nets lost their wires. Its outcome is in the section below.
+``flow/trunk_corners.tcl`` is a repair step on the ECO round's database,
+and ``make eco`` now runs it after each ECO round. It bins the trunks'
+shapes on M2 to M5 and flags each signal shape whose corner lies
+diagonally within the corner spacing of a trunk shape (0.020 um on M2 and
+M3, 0.040 um on M4 and M5), with no parallel run between them. It then
+blocks the diagonal square beyond each flagged trunk corner on its layer,
+removes the signal nets' wires and routes them again with the trunks held.
+The squares stay for later rounds, and the rounds go on until nothing is
+flagged, three at most.
+
+One round of it, the first form of the script without later rounds, ran
+on this build's ECO database at 12 threads (trial, not a flow stage):
+
+.. code-block:: text
+
+   trunk_corners: 19643 trunk shapes on M2 to M5
+   trunk_corners: 226 signal shapes within corner spacing of a trunk shape
+   trunk_corners: 74 signal nets lose their wires, 226 corner squares blocked
+   [INFO DRT-0199]   Number of violations = 743.
+   [INFO DRT-0199]   Number of violations = 0.
+   trunk_hold: 236 trunk nets written back as ordinary wiring, equal to their records
+   trunk_corners: detailed route ended with 0 violations
+
+The flagged pairs (76 distinct trunk and signal nets) hold all 39 of the
+signoff command's. The model is stricter than the rule, because it takes
+every box corner as convex. ``signoff run --only routing`` on the repaired
+database (24 min at 12 threads) then found 4 markers where there were 39::
+
+    FAIL  routing      5 of 6 items passed, 1461 s
+            fail rules/Corner_Spacing/M3: 4 in .../violations.txt: clknet_4_12_0_clk_buffered and net12878 at 161.847 76.939 um, clknet_leaf_13_clk_buffered and g_lane[0].u_lane/net7222 at 101.835 95.563 um, clknet_leaf_46_clk_buffered and u_solver/bitmap[3].gate/_0_ at 148.059 136.411 um and 1 more
+
+A signal net routed again can end beside another trunk corner, as
+``net12878`` did beside ``clknet_4_12_0_clk_buffered``, and the model
+still flagged 20 shapes on 5 nets after the round. That is why the
+script now repeats its rounds with the squares kept. The repeated form
+has not yet run at full size, and no GDS, drc or timing was taken from
+the repaired database.
+
+What was not run
+----------------
+
+``signoff run --release``, ``make model-compare`` and the release record
+were not run, because the run failed. The repair has not yet run inside a
+``make signoff``.
