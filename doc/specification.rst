@@ -955,7 +955,8 @@ trunk shape on M2 to M5, blocks the square beyond each such trunk corner,
 and routes the flagged signal nets again with the trunks held. It repeats
 this, with the squares kept, until nothing is flagged, three rounds at
 most, because a net routed again can end beside another trunk corner. One
-round on route-6's database left 4 of the 39 markers.
+round on route-6's database left 4 of the 39 markers, and further rounds
+brought the same wires back to the same corners.
 
 RTL freeze
 ----------

@@ -188,9 +188,23 @@ database (24 min at 12 threads) then found 4 markers where there were 39::
 A signal net routed again can end beside another trunk corner, as
 ``net12878`` did beside ``clknet_4_12_0_clk_buffered``, and the model
 still flagged 20 shapes on 5 nets after the round. That is why the
-script now repeats its rounds with the squares kept. The repeated form
-has not yet run at full size, and no GDS, drc or timing was taken from
-the repaired database.
+script now repeats its rounds with the squares kept.
+
+The round form then ran on the repaired database at 14 threads (trial).
+Its first round flagged the same 20 shapes on 5 nets, routed them again
+(91, then 0 violations) and flagged the same 20 shapes again, so the
+rounds do not converge on these nets. They are the nets of the 4
+remaining markers and one more, for example::
+
+    trunk_corners: clknet_leaf_13_clk_buffered and g_lane[0].u_lane/net7222 on M3 at 101.781 95.556 um
+    trunk_corners: clknet_leaf_46_clk_buffered and u_solver/bitmap[3].gate/_0_ on M3 at 148.041 136.410 um
+
+The router brings each of these wires back to the same trunk corner after
+the square is blocked. The cause was not found in this run. The square may
+lie in the wrong quadrant where the two shapes' projections touch, or the
+wire may be the net's access to a pin beside the trunk. The trial was
+stopped in its second round. No GDS, drc or timing was taken from the
+repaired database.
 
 What was not run
 ----------------
