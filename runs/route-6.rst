@@ -1,5 +1,5 @@
 route-6: make signoff with the trunk stage (rule check passes, corner spacing fails)
-===================================================================================
+====================================================================================
 
 Step 4 of the seventh attempt at the trunk rule. ``make signoff
 NUM_CORES=12`` ran in a clean clone of commit 25a1282, from the RTL through
