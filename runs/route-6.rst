@@ -161,8 +161,8 @@ diagonally within the corner spacing of a trunk shape (0.020 um on M2 and
 M3, 0.040 um on M4 and M5), with no parallel run between them. It then
 blocks the diagonal square beyond each flagged trunk corner on its layer,
 removes the signal nets' wires and routes them again with the trunks held.
-The squares stay for later rounds, and the rounds go on until nothing is
-flagged, three at most.
+The squares stay for later rounds, and the rounds went on until nothing
+was flagged, three at most (this form was changed after the trials below).
 
 One round of it, the first form of the script without later rounds, ran
 on this build's ECO database at 12 threads (trial, not a flow stage):
@@ -199,12 +199,26 @@ remaining markers and one more, for example::
     trunk_corners: clknet_leaf_13_clk_buffered and g_lane[0].u_lane/net7222 on M3 at 101.781 95.556 um
     trunk_corners: clknet_leaf_46_clk_buffered and u_solver/bitmap[3].gate/_0_ on M3 at 148.041 136.410 um
 
-The router brings each of these wires back to the same trunk corner after
-the square is blocked. The cause was not found in this run. The square may
-lie in the wrong quadrant where the two shapes' projections touch, or the
-wire may be the net's access to a pin beside the trunk. The trial was
-stopped in its second round. No GDS, drc or timing was taken from the
-repaired database.
+The cause was then read from the shapes. The signal wire of ``net7222``
+ran on the M3 track next to a trunk stub of ``clknet_leaf_13_clk_buffered``
+and ended 0.019 um below the stub's lower end, 0.018 um beside it. With the
+square beyond that corner blocked, the router moved the wire one track to
+the other side (its centre from x = 101.853 to 101.781 um), where it ended
+below the stub's other lower corner. The same held for the other four
+nets. The rounds therefore chased each wire from corner to corner of one
+stub::
+
+    PAIR g_lane[0].u_lane/net7222 | clknet_leaf_13_clk_buffered M3 sig 101.844 95.454 101.862 95.544 trunk 101.808 95.563 101.826 95.597
+
+The script now blocks the squares beyond all four corners of each flagged
+trunk shape, and of every trunk shape on that layer within 0.5 um of the
+signal shape, in up to four rounds. One round of that form on the
+repaired database (14 threads, trial) blocked 44 squares, routed the 5
+nets again (99, then 0 violations) and left 2 flagged shapes on 1 net,
+``net12878``, which had moved to a stub of ``clknet_leaf_61_clk_buffered``
+0.29 um away. The trial was stopped in its second round, so that the
+full run could start. No GDS, drc or timing was taken from the repaired
+database.
 
 What was not run
 ----------------
