@@ -59,25 +59,29 @@ $(TRUNK_DIR)/trunks.records: $(RESULTS)/5_1_grt.odb scripts/trunk_passes.tcl flo
 finish: trunks
 	$(ORFS) finish
 
-# ECO round on the routed database with extracted parasitics, then the final
-# report of the ECO variant. A second round starts from that report when the
-# first leaves a miss, because the nets it changed were repaired on
-# estimates. The rounds run again only when the routed database or the
-# script changes.
+# ECO round on the routed database with extracted parasitics, then the
+# corner repair and the final report of the ECO variant. A second round
+# starts from that report when the first leaves a miss, because the nets it
+# changed were repaired on estimates. The ECO round runs again only when the
+# routed database or its script changes, and the corner repair when its
+# script or the ECO round's database does.
 eco: finish
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/trunk_corners.tcl
-	rm -f $@
+$(FINAL)/6_eco.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_1 \
 		ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb
-	$(call trunk_corners,6_corners_1)
+	cp $(FINAL)/6_1_fill.odb $@
+
+$(FINAL)/6_final.gds: $(FINAL)/6_eco.odb flow/trunk_corners.tcl
+	rm -f $@
+	$(call trunk_corners,6_corners_1,$(FINAL)/6_eco.odb)
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(ORFS_ECO) do-6_report
 	if [ -s $(FINAL)/6_eco_left.txt ]; then \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
 			ECO_INPUT=$(CURDIR)/$(FINAL)/6_final.odb && \
-		$(call trunk_corners,6_corners_2) && \
+		$(call trunk_corners,6_corners_2,$(FINAL)/6_1_fill.odb) && \
 		cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc && \
 		$(ORFS_ECO) do-6_report; \
 	fi
@@ -87,7 +91,7 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tc
 # since the detailed route holds the trunks as special wiring and does not
 # check their corners (run route-6)
 trunk_corners = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/trunk_corners.tcl RUN_LOG_NAME_STEM=$(1) \
-	ECO_INPUT=$(CURDIR)/$(FINAL)/6_1_fill.odb CORNER_OUTPUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
+	ECO_INPUT=$(CURDIR)/$(2) CORNER_OUTPUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
 
 # Hand-off views: abstract, timing model and parasitics of each corner,
 # netlist, GDS and constraints. Each corner runs in a session of its own,

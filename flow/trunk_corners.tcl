@@ -76,13 +76,12 @@ proc corner_pairs {} {
     return $pairs
 }
 
-# Block the squares beyond all four corners of each flagged trunk shape,
-# and of the trunk shapes on its layer within 0.5 um of the signal shape,
-# and route the signal nets again with the trunks held. Blocking only the
-# corner that was hit moves the wire to the next track, where it ends
-# beside the opposite corner or beside the next trunk stub (route-6 repair
-# trials). The squares stay for later rounds.
-set reach [expr {round(0.5 * $units)}]
+# Block the squares beyond all four corners of each flagged trunk shape on
+# its layer, and route the signal nets again with the trunks held. A square
+# beyond the corner that was hit alone lets the wire move one track and end
+# beside the opposite corner (route-6 repair trial). Squares beyond the
+# nearby trunk shapes as well blocked the pin access of a flop (DRT-1231).
+# The squares stay for later rounds.
 set obstructions {}
 set blocked [dict create]
 set pairs [corner_pairs]
@@ -91,25 +90,15 @@ for {set round 1} {[llength $pairs] && $round <= 4} {incr round} {
         lassign $pair signal trunk layer index x1 y1 x2 y2
         puts [format "trunk_corners: %s and %s on %s at %.3f %.3f um" $trunk $signal $layer \
             [expr {double($x1 + $x2) / 2 / $units}] [expr {double($y1 + $y2) / 2 / $units}]]
-        set near [list $index]
-        for {set bx [expr {($x1 - $reach) / $bin}]} {$bx <= ($x2 + $reach) / $bin} {incr bx} {
-            for {set by [expr {($y1 - $reach) / $bin}]} {$by <= ($y2 + $reach) / $bin} {incr by} {
-                if {[info exists bins($layer,$bx,$by)]} {
-                    lappend near {*}$bins($layer,$bx,$by)
-                }
-            }
+        if {[dict exists $blocked $index]} {
+            continue
         }
+        dict set blocked $index 1
+        lassign [lindex $trunk_boxes $index] - - a1 b1 a2 b2
         set spacing [expr {round([dict get $corner_spacing $layer] * $units)}]
-        foreach other [lsort -unique -integer $near] {
-            lassign [lindex $trunk_boxes $other] - - a1 b1 a2 b2
-            if {[dict exists $blocked $other] || max($x1 - $a2, $a1 - $x2) > $reach || max($y1 - $b2, $b1 - $y2) > $reach} {
-                continue
-            }
-            dict set blocked $other 1
-            foreach {ox1 ox2} [list [expr {$a1 - $spacing}] $a1 $a2 [expr {$a2 + $spacing}]] {
-                foreach {oy1 oy2} [list [expr {$b1 - $spacing}] $b1 $b2 [expr {$b2 + $spacing}]] {
-                    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $ox1 $oy1 $ox2 $oy2]
-                }
+        foreach {ox1 ox2} [list [expr {$a1 - $spacing}] $a1 $a2 [expr {$a2 + $spacing}]] {
+            foreach {oy1 oy2} [list [expr {$b1 - $spacing}] $b1 $b2 [expr {$b2 + $spacing}]] {
+                lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $ox1 $oy1 $ox2 $oy2]
             }
         }
     }
