@@ -35,6 +35,43 @@ dict for {name steps} $trunk_records {
 }
 puts "trunk_corners: [llength $trunk_boxes] trunk shapes on M2 to M5"
 
+# Bin the signal pins of the cells. A square on M2 near one of them can
+# take away every access point of the pin (DRT-1231).
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $trunk_records [$net getName]]} {
+            continue
+        }
+        set rect [$iterm getBBox]
+        set pin [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        for {set bx [expr {[$rect xMin] / $bin}]} {$bx <= [$rect xMax] / $bin} {incr bx} {
+            for {set by [expr {[$rect yMin] / $bin}]} {$by <= [$rect yMax] / $bin} {incr by} {
+                lappend pins($bx,$by) $pin
+            }
+        }
+    }
+}
+set pin_margin [expr {round(0.054 * $units)}]
+
+proc near_pin {x1 y1 x2 y2} {
+    global pins pin_margin bin
+    for {set bx [expr {($x1 - $pin_margin) / $bin}]} {$bx <= ($x2 + $pin_margin) / $bin} {incr bx} {
+        for {set by [expr {($y1 - $pin_margin) / $bin}]} {$by <= ($y2 + $pin_margin) / $bin} {incr by} {
+            if {![info exists pins($bx,$by)]} {
+                continue
+            }
+            foreach pin $pins($bx,$by) {
+                lassign $pin p1 q1 p2 q2
+                if {$x1 < $p2 + $pin_margin && $x2 > $p1 - $pin_margin && $y1 < $q2 + $pin_margin && $y2 > $q1 - $pin_margin} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Find signal shapes whose corner lies diagonally within the corner spacing
 # of a trunk shape, with no parallel run between them
 proc corner_pairs {} {
@@ -84,6 +121,7 @@ proc corner_pairs {} {
 # The squares stay for later rounds.
 set obstructions {}
 set blocked [dict create]
+set pin_skipped 0
 set pairs [corner_pairs]
 for {set round 1} {[llength $pairs] && $round <= 4} {incr round} {
     foreach pair $pairs {
@@ -98,6 +136,10 @@ for {set round 1} {[llength $pairs] && $round <= 4} {incr round} {
         set spacing [expr {round([dict get $corner_spacing $layer] * $units)}]
         foreach {ox1 ox2} [list [expr {$a1 - $spacing}] $a1 $a2 [expr {$a2 + $spacing}]] {
             foreach {oy1 oy2} [list [expr {$b1 - $spacing}] $b1 $b2 [expr {$b2 + $spacing}]] {
+                if {$layer eq "M2" && [near_pin $ox1 $oy1 $ox2 $oy2]} {
+                    incr pin_skipped
+                    continue
+                }
                 lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $ox1 $oy1 $ox2 $oy2]
             }
         }
@@ -108,7 +150,7 @@ for {set round 1} {[llength $pairs] && $round <= 4} {incr round} {
     foreach name $signals {
         odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    puts "trunk_corners: round $round, [llength $signals] signal nets lose their wires, [llength $obstructions] corner squares blocked"
+    puts "trunk_corners: round $round, [llength $signals] signal nets lose their wires, [llength $obstructions] corner squares blocked, $pin_skipped left open beside cell pins on M2"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_corners.rpt
     trunk_hold::hold $trunk_records
     detailed_route -output_drc $::env(REPORTS_DIR)/6_corners_drc.rpt -droute_end_iter 64 -verbose 1
