@@ -949,17 +949,19 @@ Run ``route-6`` took this flow through ``make signoff``. The rule check
 found no trunk piece off M6 and M7, but the router does not check the
 convex corner rule of M2 and M3 (0.020 um) against held special wiring,
 and left 39 signal wires 0.018 um diagonally from a trunk shape.
-``flow/trunk_corners.tcl`` repairs this on the routed database after each
-ECO round. It flags every signal shape that comes diagonally within the
-corner spacing of a trunk shape on M2 to M5 (0.020 um on M2 and M3, 0.040
-um on M4 and M5). It then blocks the squares beyond all four corners of
-each flagged trunk shape, and of the other trunk shapes on that layer
-within 0.5 um of the signal shape, and routes the flagged signal nets
-again with the trunks held. A square beyond one corner alone is not
-enough, since the router then moves the wire one track over, where it ends
-beside the stub's opposite corner. The rounds repeat with the squares
-kept, four at most, until nothing is flagged, and the squares are removed
-before the database is written.
+``flow/trunk_corners.tcl`` repairs this on the ECO round's database, as a
+stage of its own. It flags every signal shape that comes diagonally within
+the corner spacing of a trunk shape on M2 to M5 (0.020 um on M2 and M3,
+0.040 um on M4 and M5). It then blocks the squares beyond all four corners
+of each flagged trunk shape and routes the flagged signal nets again with
+the trunks held. A square beyond one corner alone is not enough, since the
+router then moves the wire one track over, where it ends beside the stub's
+opposite corner. Squares on M2 within 0.054 um of a cell's signal pin are
+left open, so as not to take the pin's access points. The rounds repeat
+with the squares kept, four at most, until nothing is flagged, and the
+squares are removed before the database is written. In run ``route-7``
+the first round stopped with no access point for one flop's scan input
+(DRT-1231), so the repair is not yet complete.
 
 RTL freeze
 ----------

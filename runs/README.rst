@@ -38,6 +38,7 @@ records below give the cause, the fix and the figures of each.
 * ``trunk-passes-2.rst``: the trunks routed alone in cut windows, with narrow obstruction strips and nets routed again alone (seventh attempt, step 3)
 * ``trunk-passes-3.rst``: the same with every pin's landing kept free on M6 in the other passes, which meets the gate of step 3 (seventh attempt)
 * ``route-6.rst``: make signoff with the trunk stage, whose rule check passes and whose routing fails on the corner rule between held trunks and signal wires
+* ``route-7.rst``: three make signoff attempts with the corner repair after the ECO round, each stopped by the router's DRT-1231 in the repair
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It

@@ -30,3 +30,4 @@ trunk-landing-2,85a6636,landing check with end-of-line and corner rules on cut w
 trunk-passes-2,85a6636,trunks routed alone in 9 passes and 2 retries on the trunk-landing-2 global route,,,,,2,,"rule check PASS: 0 trunk pieces off M6/M7, 7960 stubs; 2 router markers at one pin (clkbuf_5_19_0_clk_buffered_regs/Y, M5 0.020 um from the window edge, its landing taken by earlier passes' M6 trunks); 1497 of 1497 trunk pins connected; 61 min at 12 threads; gate missed, not taken to a full run"
 trunk-passes-3,9f56d43,trunks routed alone in 9 passes and 3 retries on the trunk-landing-2 global route with every landing kept free on M6,,,,,0,,"gate met: rule check PASS with 0 trunk pieces off M6/M7 (7929 stubs), 0 router markers, 1497 of 1497 trunk pins connected; 71 min at 8 threads; not yet taken to a full run"
 route-6,ab32245,"make signoff from a clean clone with the trunk stage: landing moves, global route, trunk passes, detailed route with the trunks held, ECO round, views and the signoff command",+11.85,0,+5.05,0,39,11024,"rule check PASS with 0 trunk pieces off M6/M7 (7929 stubs) and every own check passing; signoff FAIL on routing (39 corner-spacing markers between held trunk shapes on M2/M3 and signal wires) and drc (16 M3.S.6; 15 and 17 in seeds 11 and 12); [frozen] against 5_1_grt pass; clk skew 72.2 ps at SS; 75260 placed cells, 13403 hold buffers; flow stages built from 25a1282, signoff config of ab32245"
+route-7,caf5724,"make signoff in the route-6 clone with the corner repair after the ECO round, three attempts (cb10804, e86196b, caf5724); stopped in the repair's first detailed route",+11.85,0,+5.05,0,,,"ECO round equal to route-6 (6 added, 2 resized; setup +11.85, hold +5.05 at ECO); repair flagged 226 shapes on 74 nets; 1304, 540 and 532 corner squares; router 1193/456 then 910/188 violations, then DRT-1231 (no access point for g_lane[1].u_lane/g_entry[1].stored[166]$_DFF_P_/SI) each time; no GDS or sign-off"

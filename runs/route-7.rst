@@ -1,0 +1,83 @@
+route-7: the corner repair inside make signoff (stopped by DRT-1231)
+======================================================================
+
+Three ``make signoff NUM_CORES=12 SIGNOFF_CORES=8`` attempts ran in the
+clone of ``route-6``, each after pulling the next form of the corner repair
+(commits cb10804, e86196b and caf5724). The stages up to the routed
+database were those of ``route-6``, which its ``make`` of commit 25a1282
+had built, and no input of them changed. Each attempt stopped inside the
+corner repair, in the second iteration of its first detailed route, with
+the same router error::
+
+    [INFO DRT-0199]   Number of violations = 910.
+    [INFO DRT-0199]   Number of violations = 188.
+    [ERROR DRT-1231] Pin g_lane\[1\].u_lane/g_entry\[1\].stored\[166\]$_DFF_P_/SI does not have access point
+    Error: trunk_corners.tcl, 136 DRT-1231
+
+No GDS, views or sign-off came from these attempts. Release 1.0 stays the
+release.
+
+The attempts
+------------
+
+The first attempt (cb10804) redid the ECO round, because its recipe
+included the repair script. The round repeated ``route-6`` exactly::
+
+    eco: after, slow: worst setup 11.85 ps, worst hold 12.54 ps
+    eco: after, fast: worst setup 196.89 ps, worst hold 5.05 ps
+    eco: 6 cells added, 2 resized, 16 nets routed again, 0 router violations
+
+Its repair flagged 226 signal shapes on 74 nets, as in ``route-6``, and
+blocked the four corner squares of each flagged trunk shape and of every
+trunk shape within 0.5 um, 1,304 squares in all. The detailed route went
+1,193 and 456 violations before it stopped on DRT-1231. The attempt took
+81 min, 42 of them in the ECO round.
+
+Commit e86196b made the repair a stage of its own, which reads the ECO
+round's database (``6_eco.odb``), so that a change of the repair script
+does not redo the ECO round. In this clone, ``6_eco.odb`` was copied by
+hand from the first attempt's ECO output, which is the file that the new
+recipe writes. The repair now blocked only the four corner squares of each
+flagged trunk shape (540 squares). Commit caf5724 left open the squares on
+M2 within 0.054 um of a cell's signal pin (8 of them, 532 blocked). Both
+attempts went 910 and 188 violations and stopped on the same pin after 43
+minutes each.
+
+============ ======== ========= ================== ==================
+Attempt      Commit   Squares   Violations, iter.  Ended
+                                0 and 1
+============ ======== ========= ================== ==================
+1            cb10804  1,304     1,193, 456         DRT-1231, 81 min
+2            e86196b  540       910, 188           DRT-1231, 43 min
+3            caf5724  532       910, 188           DRT-1231, 43 min
+============ ======== ========= ================== ==================
+
+Each of the first two router iterations walks the whole die and takes
+about 14 minutes at 12 threads, however few nets were removed, so one
+repair round costs about 30 minutes.
+
+Cause
+-----
+
+The pin is the scan input of an SDFHx1 flop at (192.08, 50.49) um. The
+nearest flagged pair lies 1.2 um away, on M3 at (194.625, 50.90) um, and
+138 of the 140 flagged pairs are on M3. No square lies near the pin, and
+leaving the M2 squares near pins open changed nothing. The squares must
+therefore take this pin's access points some other way. The router
+computes access points once for each class of instance (master,
+orientation and track offset) and shares them across the class, so a
+square beside another SDFHx1 of the same class may remove them here. That
+is not yet shown. The error comes only in the second iteration, when the
+router first routes the pin's net again (``net12639``), because a square
+or a moved wire crossed one of its wires.
+
+A trial of the repair with the pin margin applied on M3 as well started on
+the same ECO database at 8 threads.
+
+What was not run
+----------------
+
+Every figure after the ECO round: the GDS, the views, the signoff command,
+the own checks and the release steps. The first form of the repair in
+``route-6`` (one square each) did not meet DRT-1231, and neither did the
+four-square form on 5 nets, so the error grows with the number of squares.
