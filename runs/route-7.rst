@@ -71,8 +71,20 @@ is not yet shown. The error comes only in the second iteration, when the
 router first routes the pin's net again (``net12639``), because a square
 or a moved wire crossed one of its wires.
 
-A trial of the repair with the pin margin applied on M3 as well started on
-the same ECO database at 8 threads.
+A trial on the same ECO database at 8 threads applied the pin margin on M3
+as well, so that 307 of the 540 squares were left open. It went 830 and
+115 violations and stopped on the same pin::
+
+    trunk_corners: round 1, 74 signal nets lose their wires, 233 corner squares blocked, 307 left open beside cell pins on M2
+    [ERROR DRT-1231] Pin g_lane\[1\].u_lane/g_entry\[1\].stored\[166\]$_DFF_P_/SI does not have access point
+
+(The print names M2, but that trial script applied the margin on every layer.)
+Squares beside pins are therefore not the cause. What remains open is
+that the repair clears the stored pin access before the route, as the
+held trunks require, and that none of the earlier repair routes removed a
+wire of this pin's net. The next step is to compute the access points of
+this instance with and without the squares, and with and without the
+clearing.
 
 What was not run
 ----------------
