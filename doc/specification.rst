@@ -957,11 +957,12 @@ of each flagged trunk shape and routes the flagged signal nets again with
 the trunks held. A square beyond one corner alone is not enough, since the
 router then moves the wire one track over, where it ends beside the stub's
 opposite corner. Squares on M2 within 0.054 um of a cell's signal pin are
-left open, so as not to take the pin's access points. The rounds repeat
+left open. The rounds repeat
 with the squares kept, four at most, until nothing is flagged, and the
 squares are removed before the database is written. In run ``route-7``
 the first round stopped with no access point for one flop's scan input
-(DRT-1231), so the repair is not yet complete.
+(DRT-1231), also with every square beside a pin left open, so the repair
+is not yet complete.
 
 RTL freeze
 ----------
