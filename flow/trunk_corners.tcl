@@ -113,6 +113,55 @@ proc corner_pairs {} {
     return $pairs
 }
 
+# Signal nets whose wire has a point without extension on one of the net's
+# own pins, on a gcell line. A router worker whose edge runs along that line
+# takes the pin from the point and finds none of the pin's access points
+# inside its box, and the route stops with DRT-1231 (route-7: net12639
+# ended on its flop's M2 SI pin at x = 192.660 um, where the ECO round's
+# third iteration had split the wire). Their wires are routed again.
+set grid [$block getGCellGrid]
+set grid_x [dict create]
+set grid_y [dict create]
+foreach x [$grid getGridX] {
+    dict set grid_x $x 1
+}
+foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+}
+proc split_on_pins {} {
+    global grid_x grid_y trunk_records
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $trunk_records [$net getName]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set rect [$iterm getBBox]
+            lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
+                [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        foreach step [wire_record $net] {
+            if {[lindex $step 0] ne "point_ext" || [lindex $step 3] != 0} {
+                continue
+            }
+            lassign $step - x y
+            if {![dict exists $grid_x $x] && ![dict exists $grid_y $y]} {
+                continue
+            }
+            foreach pin $pins {
+                lassign $pin x1 y1 x2 y2 pin_name
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    puts [format "trunk_corners: %s ends without extension on its pin %s at %.3f %.3f um, on a gcell line" \
+                        [$net getName] $pin_name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+                    lappend names [$net getName]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
 # Block the squares beyond all four corners of each flagged trunk shape on
 # its layer, and route the signal nets again with the trunks held. A square
 # beyond the corner that was hit alone lets the wire move one track and end
@@ -146,11 +195,13 @@ for {set round 1} {[llength $pairs] && $round <= 4} {incr round} {
     }
 
     set signals [lsort -unique [lmap pair $pairs {lindex $pair 0}]]
+    set split [split_on_pins]
+    set signals [lsort -unique [concat $signals $split]]
     global_route -start_incremental
     foreach name $signals {
         odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    puts "trunk_corners: round $round, [llength $signals] signal nets lose their wires, [llength $obstructions] corner squares blocked, $pin_skipped left open beside cell pins on M2"
+    puts "trunk_corners: round $round, [llength $signals] signal nets lose their wires ([llength $split] of them split on a pin at a gcell line), [llength $obstructions] corner squares blocked, $pin_skipped left open beside cell pins on M2"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_corners.rpt
     trunk_hold::hold $trunk_records
     detailed_route -output_drc $::env(REPORTS_DIR)/6_corners_drc.rpt -droute_end_iter 64 -verbose 1
