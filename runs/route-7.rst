@@ -86,10 +86,54 @@ wire of this pin's net. The next step is to compute the access points of
 this instance with and without the squares, and with and without the
 clearing.
 
+Cause, found from the database after the attempts
+--------------------------------------------------
+
+Two probes on ``6_eco.odb`` (scripts under the build folder, 6 threads
+each) held the trunks, cleared the stored pin access as the repair does,
+and ran the router's pin access alone, once without and once with the 532
+squares. The flop's SI pin got the same preferred access point both times,
+so the squares do not move it. The hypothesis above is therefore wrong.
+
+The cause is in the pin's own net. The SI pin of SDFHx1 has an M2 shape,
+from x = 192.545 to 192.668 um at y = 50.643 um, and ``net12639`` reaches
+it by a planar M2 wire. In ``6_eco.odb`` that wire is split at
+x = 192.660 um, a gcell line, into two pieces that both end there
+without extension::
+
+    path M2 ROUTED
+    point_ext 192660 50643 0 ...
+    point 192825 50643 ...
+    path M2 ROUTED
+    point_ext 192645 50643 0 ...
+    point 192660 50643 ...
+
+The router's third iteration uses worker boxes of 7 gcells with an offset
+of -5, so one box edge runs along x = 192.660 um (gcell 338). When a
+worker repairs a net it takes a pin from every wire end that lies on the
+pin inside its box, and then keeps only those access points of the pin
+that lie inside the box. The worker to the right of the line takes the SI
+pin from the split point, but the pin's access points lie left of it
+(x = 192.573 um), so it finds none and stops with DRT-1231. That worker
+(x 192.66 to 196.65 um, y 49.02 to 53.01 um) runs only when it holds a
+violation, and in these attempts the flagged pair at (194.625, 50.90) um
+left one there after the second iteration. The first repair of
+``route-6`` had 32 violations in its third iteration and passed, so none
+of them lay in that worker. The split itself is most likely the work of the ECO
+round's third iteration, which uses the same offset; that is inferred
+from the offset, not shown.
+
+A scan of ``6_eco.odb`` found 14,912 wire ends without extension on a
+pin of their own net, 26 of them on a gcell line (26 nets: 14 on cell
+pins, mostly M2 scan and data pins of flops, and 12 on SRAM pins). Commit
+9790935 adds these nets to those that each repair round routes again, so
+that no split point on a pin is left for the router's workers.
+
 What was not run
 ----------------
 
 Every figure after the ECO round: the GDS, the views, the signoff command,
 the own checks and the release steps. The first form of the repair in
 ``route-6`` (one square each) did not meet DRT-1231, and neither did the
-four-square form on 5 nets, so the error grows with the number of squares.
+four-square form on 5 nets, since neither left a violation in the worker
+beside the split in a third router iteration.
