@@ -173,6 +173,7 @@ set blocked [dict create]
 set pin_skipped 0
 set pairs [corner_pairs]
 for {set round 1} {[llength $pairs] && $round <= 4} {incr round} {
+    set new_shapes 0
     foreach pair $pairs {
         lassign $pair signal trunk layer index x1 y1 x2 y2
         puts [format "trunk_corners: %s and %s on %s at %.3f %.3f um" $trunk $signal $layer \
@@ -181,6 +182,7 @@ for {set round 1} {[llength $pairs] && $round <= 4} {incr round} {
             continue
         }
         dict set blocked $index 1
+        incr new_shapes
         lassign [lindex $trunk_boxes $index] - - a1 b1 a2 b2
         set spacing [expr {round([dict get $corner_spacing $layer] * $units)}]
         foreach {ox1 ox2} [list [expr {$a1 - $spacing}] $a1 $a2 [expr {$a2 + $spacing}]] {
@@ -194,6 +196,15 @@ for {set round 1} {[llength $pairs] && $round <= 4} {incr round} {
         }
     }
 
+    # A round that blocks no new trunk shape would route the same nets
+    # against the same squares again. The pairs left then are beside M2
+    # squares left open at pins, where the count is also stricter than the
+    # rule (route-7: one M2 pair that route-6's signoff routing check did
+    # not flag), and the signoff command's routing check judges them.
+    if {!$new_shapes} {
+        puts "trunk_corners: round $round would block no new trunk shape, so the repair ends"
+        break
+    }
     set signals [lsort -unique [lmap pair $pairs {lindex $pair 0}]]
     set split [split_on_pins]
     set signals [lsort -unique [concat $signals $split]]
