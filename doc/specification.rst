@@ -959,10 +959,20 @@ router then moves the wire one track over, where it ends beside the stub's
 opposite corner. Squares on M2 within 0.054 um of a cell's signal pin are
 left open. The rounds repeat
 with the squares kept, four at most, until nothing is flagged, and the
-squares are removed before the database is written. In run ``route-7``
-the first round stopped with no access point for one flop's scan input
-(DRT-1231), also with every square beside a pin left open, so the repair
-is not yet complete.
+squares are removed before the database is written. A round that would
+block no new trunk shape ends the repair.
+
+Each round also routes again every signal net whose wire ends without
+extension on one of its own pins at a gcell line. The router splits wires
+at the edges of its worker boxes, and a later worker whose edge runs along
+that line takes the pin from the split point but finds none of the pin's
+access points inside its box, and stops with DRT-1231 (run ``route-7``:
+an M2 scan-input pin of a flop). In run ``route-8`` the repair flagged 226
+shapes on 74 nets, routed 100 and then 18 nets again in two rounds, and
+left 2 places that the signoff command's routing check flags. At both, the
+rule is broken by the enclosure of a signal pin's access via beside a
+trunk's landing, which the squares do not keep out, so the repair is not
+yet complete.
 
 RTL freeze
 ----------

@@ -39,6 +39,7 @@ records below give the cause, the fix and the figures of each.
 * ``trunk-passes-3.rst``: the same with every pin's landing kept free on M6 in the other passes, which meets the gate of step 3 (seventh attempt)
 * ``route-6.rst``: make signoff with the trunk stage, whose rule check passes and whose routing fails on the corner rule between held trunks and signal wires
 * ``route-7.rst``: three make signoff attempts with the corner repair after the ECO round, each stopped by the router's DRT-1231 in the repair
+* ``route-8.rst``: make signoff with the repair that routes again the nets split on their own pins, which leaves 2 corner markers at signal access vias
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It
