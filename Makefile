@@ -73,15 +73,19 @@ $(FINAL)/6_eco.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl
 		ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb
 	cp $(FINAL)/6_1_fill.odb $@
 
-$(FINAL)/6_final.gds: $(FINAL)/6_eco.odb flow/trunk_corners.tcl
+$(FINAL)/6_corners.odb: $(FINAL)/6_eco.odb flow/trunk_corners.tcl
+	$(call trunk_corners,6_corners_1,$(FINAL)/6_eco.odb,$@)
+
+$(FINAL)/6_final.gds: $(FINAL)/6_corners.odb flow/trunk_corner_edits.tcl
 	rm -f $@
-	$(call trunk_corners,6_corners_1,$(FINAL)/6_eco.odb)
+	$(call corner_edits,6_edits_1,$(FINAL)/6_corners.odb)
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(ORFS_ECO) do-6_report
 	if [ -s $(FINAL)/6_eco_left.txt ]; then \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
 			ECO_INPUT=$(CURDIR)/$(FINAL)/6_final.odb && \
-		$(call trunk_corners,6_corners_2,$(FINAL)/6_1_fill.odb) && \
+		$(call trunk_corners,6_corners_2,$(FINAL)/6_1_fill.odb,$(FINAL)/6_corners_2.odb) && \
+		$(call corner_edits,6_edits_2,$(FINAL)/6_corners_2.odb) && \
 		cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc && \
 		$(ORFS_ECO) do-6_report; \
 	fi
@@ -89,9 +93,13 @@ $(FINAL)/6_final.gds: $(FINAL)/6_eco.odb flow/trunk_corners.tcl
 
 # Signal wires that end diagonally too close to a trunk shape routed again,
 # since the detailed route holds the trunks as special wiring and does not
-# check their corners (run route-6)
+# check their corners (run route-6), then the patches at the places left
+# moved (run route-8). The repair is a stage of its own, so that a change of
+# the edits does not route again.
 trunk_corners = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/trunk_corners.tcl RUN_LOG_NAME_STEM=$(1) \
-	ECO_INPUT=$(CURDIR)/$(2) CORNER_OUTPUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
+	ECO_INPUT=$(CURDIR)/$(2) CORNER_OUTPUT=$(CURDIR)/$(3)
+corner_edits = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/trunk_corner_edits.tcl RUN_LOG_NAME_STEM=$(1) \
+	ECO_INPUT=$(CURDIR)/$(2) EDIT_OUTPUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
 
 # Hand-off views: abstract, timing model and parasitics of each corner,
 # netlist, GDS and constraints. Each corner runs in a session of its own,
