@@ -32,8 +32,8 @@ puts "trunk_corner_edits: read $::env(ECO_INPUT)"
 # the edit was made for.
 set edits {
     {clknet_3_7_0_clk_buffered_regs M2 155925 127053 {rect -23 -9 0 9} {rect 0 -9 23 9}}
-    {lane_dropped_count\[7\] M2 155871 127089 {rect 14 -9 23 9} {}}
-    {g_lane\[0\].u_lane/net7222 M3 101853 95535 {rect -9 14 9 28} {rect -9 14 9 65}}
+    {{lane_dropped_count\[7\]} M2 155871 127089 {rect 14 -9 23 9} {}}
+    {{g_lane\[0\].u_lane/net7222} M3 101853 95535 {rect -9 14 9 28} {rect -9 14 9 65}}
 }
 
 foreach edit $edits {
