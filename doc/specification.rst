@@ -971,8 +971,18 @@ an M2 scan-input pin of a flop). In run ``route-8`` the repair flagged 226
 shapes on 74 nets, routed 100 and then 18 nets again in two rounds, and
 left 2 places that the signoff command's routing check flags. At both, the
 rule is broken by the enclosure of a signal pin's access via beside a
-trunk's landing, which the squares do not keep out, so the repair is not
-yet complete.
+trunk's landing, which the squares do not keep out.
+
+``flow/trunk_corner_edits.tcl`` then edits those two places on the
+repaired database, as a stage of its own. A via on a pin of 0.018 um
+cannot move, so it moves patches: the trunk's M2 area patch goes to the
+other side of its via, which keeps the minimum area, a signal's M2 patch
+beside it is dropped, and a signal's M3 patch is extended so that it runs
+beside the trunk at the minimum spacing instead of ending at its corner.
+Each edit names its patch by layer, point and offsets, and the stage stops
+when it does not find one, so a changed layout cannot pass it unseen. In
+run ``route-9`` the signoff command passed this layout, with routing and
+drc clean.
 
 RTL freeze
 ----------

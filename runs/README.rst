@@ -40,6 +40,7 @@ records below give the cause, the fix and the figures of each.
 * ``route-6.rst``: make signoff with the trunk stage, whose rule check passes and whose routing fails on the corner rule between held trunks and signal wires
 * ``route-7.rst``: three make signoff attempts with the corner repair after the ECO round, each stopped by the router's DRT-1231 in the repair
 * ``route-8.rst``: make signoff with the repair that routes again the nets split on their own pins, which leaves 2 corner markers at signal access vias
+* ``route-9.rst``: make signoff with the scripted edits of those two places, which passes the signoff command and every own check (reused clone, not a release)
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It
