@@ -129,3 +129,49 @@ most likely from the trunks' via stacks and the moved tree cells; it stays
 within the limit and is listed as a regression. The placed cells and hold
 buffers are those of ``route-6``, whose record gives the moves of the tree
 cells.
+
+Release bars and drc draws
+--------------------------
+
+On the same build, and beside each other, these ran after ``make
+signoff``:
+
+* ``signoff run signoff/defect_screen.toml --release -j 8 --out
+  build/signoff/release`` passed in 29 min 13 s. Its record check compared
+  the figures with the clone's ``runs/signoff.csv``, which this run had
+  written (``SIGNOFF_RECORD=1``); the project's ``runs/signoff.csv`` keeps
+  release 1.0's figures, since this run is not a release::
+
+      PASS  record       19 of 19 items passed, 0 s
+      SIGNOFF PASS defect_screen: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+* ``signoff run signoff/defect_screen.toml --only drc --seed N -j 3 --out
+  build/signoff/drcN`` for seeds 11 and 12 drew two more samples of 72 of
+  the 357 windows. Both passed, where ``route-6``'s layout had 15 and 17
+  M3.S.6 markers in the same draws. The command does not list its windows,
+  so the overlap of the three samples was not counted.
+
+========== ========= ========== ====================== ========
+Draw       Windows   Violations Stock-rule markers,    Time
+                                not judged
+========== ========= ========== ====================== ========
+Run's own  72 of 357 0          53,888                 27 min
+Seed 11    72 of 357 0          53,862                 32 min
+Seed 12    72 of 357 0          55,744                 31 min
+========== ========= ========== ====================== ========
+
+``make model-compare`` then compared the new timing models with the
+block's own timing on this build, in 4 min 35 s. Each corner has 26 rows,
+and all 26 differ by more than 5 ps at some port at both corners; in
+``model-compare-1`` (the route-4 layout) 25 of 26 did, and the
+``axi_aclk`` tree-min row, within 5 ps there, now differs by -11.3 ps at
+SS and -7.0 ps at FF. The tables were written to ``build/views`` and were
+not compared row by row with release 1.0's.
+
+Layout picture
+--------------
+
+``make picture`` drew ``doc/images/route9_routed.png`` from this run's
+final database (``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py``, 600 x 500 pixels): the placed cells by unit
+and the nine macros. ``doc/images/routed.png`` stays release 1.0's.
