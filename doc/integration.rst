@@ -32,7 +32,7 @@ block's registers equals that at the registers of the compare unit and the
 sequencer, because every port budget below counts from that mean arrival.
 The table gives the clock arrival at the block's registers and macros,
 measured from each clock pin on the extracted parasitics of the final layout
-by the project's clock check (run ``release-1.0``). The ``clk`` figures cover
+by the project's clock check (run ``release-1.1``). The ``clk`` figures cover
 13,780 registers and 10 macro clock pins, and the ``axi_aclk`` figures 150
 registers. Functional and shift mode give the same figures. Balance your
 tree to the mean.
@@ -40,10 +40,10 @@ tree to the mean.
 ============ ====== ====== ======= ====== =======
 Clock        Corner Min ps Mean ps Max ps Skew ps
 ============ ====== ====== ======= ====== =======
-``clk``      SS     202.8  232.5   272.5  69.7
-``clk``      FF     133.0  159.3   200.9  67.9
-``axi_aclk`` SS     250.5  255.1   259.4  8.8
-``axi_aclk`` FF     153.1  156.9   161.5  8.4
+``clk``      SS     203.9  233.1   276.1  72.1
+``clk``      FF     134.0  159.6   203.7  69.7
+``axi_aclk`` SS     252.0  256.7   260.8  8.8
+``axi_aclk`` FF     153.9  157.9   162.2  8.3
 ============ ====== ====== ======= ====== =======
 
 The limits inside the block are 350 ps of insertion delay and 80 ps of skew
@@ -162,10 +162,10 @@ edges and the ``VDD`` and ``VSS`` straps on M9.
 
 ``make lef-tracks`` reads the abstract back and counts the reserved tracks
 that no M7 obstruction comes within half an opening of. The abstract with
-the openings, written from the final layout of run ``release-1.0``, leaves
+the openings, written from the final layout of run ``release-1.1``, leaves
 794 of 794 tracks free. ``make lef-whole-m7`` runs the same count on a copy of
 the abstract with M7 obstructed whole, and it fails as it must (0 of 794).
-Use the views of run ``release-1.0`` or later. The views of ``route-4`` hold
+Use the views of run ``release-1.1`` or later. The views of ``route-4`` hold
 an abstract with M7 obstructed whole, and the views of runs up to
 ``route-5`` hold timing models written without the wire parasitics (see
 Timing model against the block).
@@ -181,8 +181,8 @@ core. Connect your grid to them along their length.
 The block holds its static IR drop to 2% of the supply, measured from its M9
 pins, with the macro powers of the specification (3 mW for each 256x64
 macro, 5 mW for each 256x128 and 2.5 mW for the register file). On the
-final layout of run ``release-1.0`` the worst drop at 0.7 V is 1.6983%
-(11.9 mV) on ``VDD`` and 1.5786% (11.1 mV) on ``VSS``, both at the register
+final layout of run ``release-1.1`` the worst drop at 0.7 V is 1.6984%
+(11.9 mV) on ``VDD`` and 1.5787% (11.1 mV) on ``VSS``, both at the register
 file ``u_solver/table_memory/memory``, and the block draws 83.35 mW on the
 testbench's workload at TT. All of these are estimates, because the macro
 views are abstract SRAM models. The drop in your grid above the M9 pins is
@@ -217,9 +217,9 @@ routed and powered against it.
 
 The sign-off configuration lists the three cells as macros, and the block's
 DRC and LVS took them as black boxes, represented by their LEF pins (run
-``release-1.0``). DRC ran the kit's rule deck on 72 of the die's 357
-windows and found no violation, leaving out 53,610 markers of 16 rules that
-the kit's stock blocks break as well. Four more samples of 72 windows,
+``release-1.1``). DRC ran the kit's rule deck on 72 of the die's 357
+windows and found no violation, leaving out 53,888 markers of 16 rules that
+the kit's stock blocks break as well. Two more samples of 72 windows,
 drawn with other seeds on the same layout, found no violation either. LVS
 traced the metal and vias of the GDS to the cells' pins and found no short
 and no open, but extracted no device, because the kit has no LVS deck. Run both again on the
@@ -264,10 +264,9 @@ Pin order                Pins of each edge in order, with layer and     ``defect
                          place
 ======================== ============================================== ==================
 
-The hand-off views are those of run ``release-1.0``, release 1.0 of the
-block. The block is not signed off, because the clock trunks leave M6 and
-M7 in 1,441 short pieces, which the project's rule check counts as a miss.
-The runs table says which figures the views of each run rest on.
+The hand-off views are those of run ``release-1.1``, release 1.1 of the
+block, which is signed off. The runs table says which figures the views of
+each run rest on.
 
 Timing model against the block
 ------------------------------
@@ -351,7 +350,7 @@ to keep:
 * Wait for the step summary records of all four planes before you end the
   next step. A step end that comes earlier is ignored and counted in
   ``STEP_OVERRUNS``. With the block's two classifier lanes the scans end
-  533 cycles after the step end (run ``release-1.0``), and the summaries follow
+  533 cycles after the step end (run ``release-1.1``), and the summaries follow
   after the time the records spend in the link.
 * Mark the last step of a block with ``sweep_last`` and give the block in
   ``sweep_block`` with it.

@@ -533,8 +533,8 @@ channel. It runs south on M7 and branches west and east on M6 to the ingest
 strip, the three plane channels and the east column. Every clock net above
 the last buffer level ahead of the flops is a trunk and stays on M6 and M7,
 and leaf nets use the signal layers. In release 1.0 (run ``route-4``), 1,441
-pieces of trunk wire lie off M6 and M7. The flow with the trunk route of
-the Manufacturability rules leaves none (run ``route-6``). The farthest registers, at the south
+pieces of trunk wire lie off M6 and M7. The trunk route of the
+Manufacturability rules leaves none in release 1.1 (run ``release-1.1``). The farthest registers, at the south
 corners, are about 100 + 168 = 268 um of wire from the clock pin, so the
 tree is built and checked at the slow corner, where the insertion is
 largest. ``axi_aclk`` has a small tree of its own near the north edge,
@@ -982,7 +982,8 @@ beside the trunk at the minimum spacing instead of ending at its corner.
 Each edit names its patch by layer, point and offsets, and the stage stops
 when it does not find one, so a changed layout cannot pass it unseen. In
 run ``route-9`` the signoff command passed this layout, with routing and
-drc clean.
+drc clean. Release 1.1 (run ``release-1.1``) built the same flow from a
+clean clone, and every stage wrote the same database as in ``route-9``.
 
 RTL freeze
 ----------

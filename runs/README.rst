@@ -41,8 +41,8 @@ records below give the cause, the fix and the figures of each.
 * ``route-7.rst``: three make signoff attempts with the corner repair after the ECO round, each stopped by the router's DRT-1231 in the repair
 * ``route-8.rst``: make signoff with the repair that routes again the nets split on their own pins, which leaves 2 corner markers at signal access vias
 * ``route-9.rst``: make signoff with the scripted edits of those two places, which passes the signoff command and every own check (reused clone, not a release)
+* ``release-1.1.rst``: make signoff of the release commit from a clean clone, which passes the signoff command and every own check, and the release bars, drc draws and model comparison on its build
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It
-was last written from the layout of ``route-4``, whose figures ``route-5``
-and ``release-1.0`` repeat.
+was last written by ``release-1.1``.
