@@ -278,40 +278,40 @@ group in ps from the clock edge at the clock pin: for inputs the setup
 before and the hold after the capturing edge, for outputs the latest and
 earliest arrival at the 10 fF of the constraints, and the model's clock
 tree paths against the earliest and latest register clock arrival. The
-figures were taken on the final layout of run ``route-4`` with the views
-written as ``make views`` now writes them (run ``model-compare-1``), and the
-views of run ``release-1.0`` gave every figure again.
+figures were taken on the final layout and views of run ``release-1.1``.
+The causes of the differences were found on the layout of run ``route-4``
+(run ``model-compare-1``).
 
 ===========================  ======  ======  ======  ======  ======  ======
 Ports, check                 SS      SS      SS      FF      FF      FF
                              model   block   diff.   model   block   diff.
 ===========================  ======  ======  ======  ======  ======  ======
-``fail_*`` setup             -17.2   31.3    +48.6   -52.4   -10.8   +41.7
-``fail_*`` hold              136.0   160.6   +24.6   101.5   123.2   +21.7
-``sweep_*`` setup            -63.4   -18.4   +45.0   -66.4   -26.9   +39.5
-``sweep_*`` hold             121.9   146.3   +24.3   101.8   121.1   +19.3
-``rec_ready`` setup          107.9   161.2   +53.2   33.4    77.8    +44.4
-``rec_ready`` hold           138.4   161.7   +23.3   104.6   123.6   +18.9
-``s_axi_*`` in setup         156.1   225.7   +69.6   83.1    141.0   +57.9
-``s_axi_*`` in hold          182.3   206.9   +24.6   115.6   134.5   +18.9
-``scan_in`` setup, axi_aclk  -77.5   -19.9   +57.6   -37.6   13.9    +51.4
-``scan_in`` setup, clk       -24.3   22.9    +47.1   -29.6   12.2    +41.8
-``scan_in`` hold, axi_aclk   118.9   146.7   +27.8   62.4    83.9    +21.5
-``scan_in`` hold, clk        149.1   171.3   +22.2   105.1   123.5   +18.4
-``rec_*`` out max            368.3   388.0   +19.7   226.4   238.5   +12.1
-``rec_*`` out min            320.5   289.9   -30.6   202.9   184.7   -18.2
-``page_count_*`` max         501.8   527.5   +25.7   306.7   322.5   +15.8
-``page_count_*`` min         325.5   322.8   -2.8    209.2   205.2   -4.0
-``s_axi_*`` out max          427.9   450.1   +22.2   241.9   254.6   +12.6
-``s_axi_*`` out min          350.3   323.9   -26.4   205.7   191.2   -14.5
-``scan_out`` max, axi_aclk   393.6   512.2   +118.6  258.9   345.6   +86.6
-``scan_out`` max, clk        379.4   501.8   +122.4  271.6   346.8   +75.1
-``scan_out`` min, axi_aclk   392.2   443.0   +50.8   258.3   304.1   +45.8
-``scan_out`` min, clk        319.2   294.6   -24.5   213.3   197.7   -15.6
-``clk`` tree min             166.7   158.4   -8.3    113.1   107.4   -5.7
-``clk`` tree max             244.6   256.9   +12.2   184.3   193.5   +9.2
-``axi_aclk`` tree min        225.0   213.7   -11.2   139.0   132.1   -7.0
-``axi_aclk`` tree max        240.6   252.7   +12.0   150.9   158.4   +7.5
+``fail_*`` setup             -14.2   34.2    +48.4   -50.7   -9.1    +41.6
+``fail_*`` hold              138.1   162.8   +24.7   100.1   120.1   +20.1
+``sweep_*`` setup            -63.4   -18.4   +45.0   -66.7   -27.2   +39.5
+``sweep_*`` hold             120.9   145.3   +24.4   101.9   121.2   +19.3
+``rec_ready`` setup          111.8   165.2   +53.4   36.3    80.8    +44.5
+``rec_ready`` hold           138.6   161.9   +23.3   104.6   123.5   +18.9
+``s_axi_*`` in setup         166.0   236.3   +70.3   92.9    151.3   +58.4
+``s_axi_*`` in hold          185.0   209.6   +24.6   116.9   135.8   +19.0
+``scan_in`` setup, axi_aclk  -75.6   -17.8   +57.8   -35.5   16.1    +51.6
+``scan_in`` setup, clk       -27.1   20.1    +47.2   -31.9   9.9     +41.9
+``scan_in`` hold, axi_aclk   118.1   146.1   +28.0   60.6    82.3    +21.7
+``scan_in`` hold, clk        145.4   169.6   +24.2   102.6   122.5   +19.8
+``rec_*`` out max            367.9   387.6   +19.7   226.5   238.7   +12.1
+``rec_*`` out min            321.0   289.8   -31.2   203.3   184.8   -18.6
+``page_count_*`` max         497.9   523.7   +25.8   304.0   319.8   +15.8
+``page_count_*`` min         329.7   331.9   +2.2    214.3   205.7   -8.6
+``s_axi_*`` out max          428.3   451.0   +22.6   242.4   255.0   +12.6
+``s_axi_*`` out min          351.8   324.8   -26.9   206.7   191.7   -15.0
+``scan_out`` max, axi_aclk   390.6   505.5   +114.9  254.3   338.9   +84.5
+``scan_out`` max, clk        379.5   501.9   +122.4  271.7   346.8   +75.1
+``scan_out`` min, axi_aclk   389.2   437.8   +48.5   253.7   298.1   +44.4
+``scan_out`` min, clk        319.2   294.5   -24.6   211.9   198.0   -13.9
+``clk`` tree min             167.5   159.1   -8.4    113.9   108.2   -5.7
+``clk`` tree max             247.8   260.2   +12.4   186.9   196.3   +9.3
+``axi_aclk`` tree min        226.2   214.9   -11.3   139.7   132.7   -7.0
+``axi_aclk`` tree max        241.8   253.9   +12.1   151.5   159.1   +7.6
 ===========================  ======  ======  ======  ======  ======  ======
 
 Every difference is over 5 ps, for three causes:

@@ -153,6 +153,26 @@ already removed from the clone's ``signoff/pending``:
 Their results were not in when this record was first written, and are
 added below when each run ends.
 
+``make model-compare`` took 14 min beside the other runs. Each corner has
+26 rows, and all 26 differ by more than 5 ps at some port, as in
+``route-9``. Its tables equal those of ``route-9`` in every row at both
+corners. Against release 1.0's tables, 1 of the 26 slow-corner rows and
+none of the fast-corner rows are equal. The differences are a few ps, up to
+10.6 ps on the ``s_axi_*`` input setup in the block at SS (225.7 to
+236.3 ps), and follow the new clock tree delays. ``doc/integration.rst``
+gives the new table. Examples (model, block, difference, ps):
+
+=========================== ========================= =========================
+Row, SS                     release-1.0               release-1.1
+=========================== ========================= =========================
+``fail_*`` setup            -17.2, 31.3, +48.6        -14.2, 34.2, +48.4
+``s_axi_*`` in setup        156.1, 225.7, +69.6       166.0, 236.3, +70.3
+``page_count_*`` max        501.8, 527.5, +25.7       497.9, 523.7, +25.8
+``scan_out`` max, axi_aclk  393.6, 512.2, +118.6      390.6, 505.5, +114.9
+``clk`` tree max            244.6, 256.9, +12.2       247.8, 260.2, +12.4
+``axi_aclk`` tree min       225.0, 213.7, -11.2       226.2, 214.9, -11.3
+=========================== ========================= =========================
+
 Layout picture
 --------------
 
