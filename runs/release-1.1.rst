@@ -150,8 +150,17 @@ already removed from the clone's ``signoff/pending``:
   build/signoff/drcN`` for seeds 11 and 12
 * ``make model-compare NUM_CORES=1``
 
-Their results were not in when this record was first written, and are
-added below when each run ends.
+Each passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS defect_screen: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The release bars took about 36 min beside the drc draws. Its record check
+compared the figures with the clone's ``runs/signoff.csv``, which this run
+wrote and which is committed. Both drc draws passed, drc 3 of 3 items,
+each on 72 of the 357 windows: seed 11 in 2,136 s (53862 stock-rule
+markers not judged), seed 12 in 2,089 s (55744). The command does not list
+its windows, so the overlap of the three samples was not counted.
 
 ``make model-compare`` took 14 min beside the other runs. Each corner has
 26 rows, and all 26 differ by more than 5 ps at some port, as in
