@@ -80,8 +80,10 @@ First reading
        minimum reset length covers the synchronizer, the gate latch and the
        distribution register.
      - ``test=reset_start``: random start state at the minimum reset
-       length. The four-state reset simulation (Icarus) is planned and not
-       written yet.
+       length. ``make reset-xcheck``: the four-state reset simulation
+       (Icarus). ``make reset-random``: 16 random start states, after which
+       every layer state and remap word reads zero and every ``SPARE_FREE``
+       word all ones (run ``reset-random-3``).
    * - R7
      - A window read accepted in the first cycle of a core reset was never
        answered, which hangs AXI4-Lite, and after an AXI reset a late core
@@ -120,8 +122,10 @@ First reading
      - About 2,500 hold buffers are counted in the cells and channel widths.
        An early macro tap of up to 40 ps is the alternative, chosen from
        placed figures within the 80 ps skew limit.
-     - Clock tree and routing runs: hold at FF with the hold buffer count
-       (not run yet).
+     - Runs ``cts-2`` and ``release-1.1``: hold at FF after the tree and
+       after routing (+5.041 ps at FF in ``release-1.1``), with 13,403 hold
+       buffers, most of them on scan links (see the specification, Hold
+       buffers).
 
 Second reading
 --------------

@@ -81,6 +81,9 @@ with ``LANES`` = 2, two classifier lanes that each scan two planes in turn
 rebuilt the same routed database from clean clones, and every figure came
 out equal, so the figures of ``route-4`` in this specification are also
 those of release 1.0.
+Release 1.1 (run ``release-1.1``) moves tree cells clear of the trunk
+landings and has 75,260 cells, 13,403 of them hold buffers. The breakdown of
+hold buffers below is that of ``route-4``.
 
 Ingest and the page count
 -------------------------

@@ -34,3 +34,4 @@ route-7,caf5724,"make signoff in the route-6 clone with the corner repair after 
 route-8,06630ca,"make signoff in the route-6 clone from the ECO round's database: corner repair with split nets routed again, views and the signoff command",+11.88,0,+5.04,0,2,11024,"DRT-1231 gone: 26 then 16 nets split on their own pins at gcell lines routed again; 2 repair rounds, 0 router violations; signoff FAIL on routing (2 corner-spacing markers, M2 lane_dropped_count[7] and M3 net7222, both at a signal pin's access via beside a trunk landing) and drc (1 M3.S.6); 26 items pass incl. frozen; every own check passes, rule check 0 trunk pieces; clk skew 72.1 ps at SS; not a clean clone"
 route-9,d5b6c0c,"make signoff in the route-6 clone from route-8's repair output (copied by hand into the new 6_corners.odb stage file): scripted corner edits, views, signoff command and own checks",+11.88,0,+5.04,0,0,11024,"SIGNOFF PASS (28 checks, routing 6/6, drc 3/3 in 72 of 357 windows) and every own check: rule check 0 trunk pieces off M6/M7 (7929 stubs); 3 patch edits (trunk M2 area patch moved, signal M2 patch dropped, signal M3 patch extended); clk skew 72.1 ps SS, 69.7 ps FF; frozen 4/4; not a clean clone, so not a release"
 release-1.1,fc2ae1c,"make signoff NUM_CORES=12 SIGNOFF_CORES=8 SIGNOFF_RECORD=1 from a clean clone of the release commit, RTL to GDS, ECO round, corner repair and edits, views, signoff command and own checks",+11.88,0,+5.04,0,0,11024,"SIGNOFF PASS (28 checks) and every own check: rule check 0 trunk pieces off M6/M7 (7929 stubs); every stage database equal to route-9 by MD5; clk skew 72.1 ps SS, 69.7 ps FF; frozen 4/4; 75260 placed cells, 13403 hold buffers; 6 h 37 min"
+reset-random-3,f9778ba,reset check from random start states with every window word read (Verilator),,,,,,,"16 seeds, 35 registers and 7424 window words at their reset values, 1569525 cycle pairs agree; removing the valid mask of log count reads or the free-spare mask of remap reads fails 16 of 16 runs; 138 s"

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 work=${RESET_RANDOM_DIR:-$root/build/reset_random}
 seeds=${RESET_RANDOM_SEEDS:-16}
-run_limit=${RESET_RANDOM_SECONDS:-30}
+run_limit=${RESET_RANDOM_SECONDS:-60}
 start_time=$SECONDS
 
 fail() {
@@ -58,7 +58,7 @@ echo "reset_random: built in $((SECONDS - start_time)) s, log in $work/build.log
 
 # Run each seed
 echo "reset_random: running seeds 1 to $seeds (both resets at their minimum length, 400 quiet cycles,"
-echo "reset_random: then one read of every register that has a reset value)"
+echo "reset_random: then one read of every register that has a reset value and of every window word)"
 failed_runs=0
 for seed in $(seq 1 "$seeds"); do
     trace=$work/trace_$seed.txt
@@ -80,7 +80,7 @@ for seed in $(seq 1 "$seeds"); do
         } | sed 's/^/  /' || true
         failed_runs=$((failed_runs + 1))
     else
-        echo "reset_random: seed $seed completed, $cycles cycles recorded, $(sed -n 's/^reset_random_stimulus: PASS (\([0-9]*\) registers.*/\1/p' "$log") registers at their reset values"
+        echo "reset_random: seed $seed completed, $cycles cycles recorded, $(sed -n 's/^reset_random_stimulus: PASS (\([0-9]*\) registers [^,]*, \([0-9]*\) window words.*/\1 registers and \2 window words/p' "$log") at their reset values"
     fi
 done
 
@@ -104,65 +104,69 @@ digits = [8, 16, 5, 1, 2, 1, 1, 2]
 patterns = [re.compile(f"[01]{{{width}}}") for width in widths]
 patterns += [re.compile(f"-|[0-9a-f]{{{count}}}") for count in digits]
 
-# Read each trace and the unreset data seen at its start, refusing any line not understood
-traces = {}
-starts = {}
-for seed in range(1, seeds + 1):
+# Read one trace and the unreset data seen at its start, refusing any line not understood
+def read_trace(seed):
     path = os.path.join(work, f"trace_{seed}.txt")
     if not os.path.exists(path):
         print(f"reset_random: seed {seed} left no trace")
         sys.exit(2)
     rows = {}
+    start = None
     for number, line in enumerate(open(path), 1):
         fields = line.split()
-        if line.startswith("# start") and len(fields) == 4 and seed not in starts:
-            starts[seed] = " ".join(fields[2:])
+        if line.startswith("# start") and len(fields) == 4 and start is None:
+            start = " ".join(fields[2:])
             continue
         if line.startswith("# clk_edge") and number == 1:
             continue
         if (len(fields) == len(names) + 1 and fields[0].isdigit() and int(fields[0]) not in rows
                 and all(pattern.fullmatch(field) for pattern, field in zip(patterns, fields[1:]))):
-            rows[int(fields[0])] = fields[1:]
+            rows[int(fields[0])] = tuple(fields[1:])
             continue
         print(f"reset_random: seed {seed} trace line {number} not understood: {line.rstrip()}")
         sys.exit(2)
     if not rows:
         print(f"reset_random: seed {seed} recorded no cycles")
         sys.exit(2)
-    traces[seed] = rows
+    return rows, start
 
-# Fail unless the seeds really gave different starting values
-if len(starts) < len(traces) or len(set(starts.values())) < len(traces):
-    print("reset_random: the seeds did not give distinct start values of s_axi_rdata and rec_data, so the random start is not working")
-    sys.exit(2)
-
+# Compare each seed with the reference seed, one trace at a time
 reference = 1
+ours_rows, ours_start = read_trace(reference)
+starts = {ours_start}
+traces = 1
 differing = 0
 compared = 0
 beats = {"s_axi_rdata": 0, "rec_data": 0, "page_count_value": 0}
-for seed in sorted(traces):
-    if seed == reference:
-        continue
+for seed in range(2, seeds + 1):
+    rows, start = read_trace(seed)
+    traces += 1
+    starts.add(start)
     first = None
-    for edge in sorted(set(traces[reference]) & set(traces[seed])):
+    for edge in sorted(set(ours_rows) & set(rows)):
         compared += 1
-        ours, theirs = traces[reference][edge], traces[seed][edge]
+        ours, theirs = ours_rows[edge], rows[edge]
         for name in beats:
             if ours[names.index(name)] != "-" and theirs[names.index(name)] != "-":
                 beats[name] += 1
         if ours != theirs and first is None:
             first = edge
     if first is not None:
-        ours, theirs = traces[reference][first], traces[seed][first]
+        ours, theirs = ours_rows[first], rows[first]
         outputs = ", ".join(f"{name} {b} where seed {reference} has {a}"
                             for name, a, b in zip(names, ours, theirs) if a != b)
         print(f"reset_random: seed {seed} differs from seed {reference} at clk edge {first}: {outputs}")
-    if len(traces[seed]) != len(traces[reference]):
-        print(f"reset_random: seed {seed} recorded {len(traces[seed])} cycles, seed {reference} {len(traces[reference])}")
-    if first is not None or len(traces[seed]) != len(traces[reference]):
+    if len(rows) != len(ours_rows):
+        print(f"reset_random: seed {seed} recorded {len(rows)} cycles, seed {reference} {len(ours_rows)}")
+    if first is not None or len(rows) != len(ours_rows):
         differing += 1
 
-print(f"reset_random: {len(traces)} traces, {compared} cycle pairs compared, {differing} seeds differ from seed {reference}")
+# Fail unless the seeds really gave different starting values
+if None in starts or len(starts) < traces:
+    print("reset_random: the seeds did not give distinct start values of s_axi_rdata and rec_data, so the random start is not working")
+    sys.exit(2)
+
+print(f"reset_random: {traces} traces, {compared} cycle pairs compared, {differing} seeds differ from seed {reference}")
 print(f"reset_random: data compared in {beats['s_axi_rdata']} cycle pairs with s_axi_rvalid high, "
       f"{beats['rec_data']} with rec_valid high and {beats['page_count_value']} with page_count_valid high")
 sys.exit(3 if differing else 0)

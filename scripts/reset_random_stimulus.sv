@@ -9,6 +9,7 @@ module reset_random_stimulus;
     localparam int QUIET_CYCLES = 400;
     localparam int READ_TIMEOUT = 64;
     localparam int MAX_REGISTERS = 40;
+    localparam int WINDOW_WORDS = 2048 + 4096 + 1024 + 256;
 
     // Clocks, edge-aligned from one source
     logic clk = 1'b0;
@@ -235,9 +236,40 @@ module reset_random_stimulus;
         s_axi_rready = 1'b0;
     endtask
 
+    // Read a window word by word, each word expected zero with OKAY
+    int window_reads = 0;
+    bit window_stopped = 1'b0;
+
+    task automatic read_window(input string name, input logic [15:0] base, input int words, input int stride);
+        logic [31:0] data;
+        logic [1:0] answer;
+        bit done;
+        int nonzero = 0;
+        if (window_stopped) begin
+            return;
+        end
+        $display("reset_random_stimulus: reading %0d words of the %s window from 0x%04h at clk edge %0d",
+            words, name, base, core_edges);
+        for (int word = 0; word < words; word++) begin
+            axi_read(base + 16'(stride * word), data, answer, done);
+            if (!done) begin
+                fail($sformatf("reads stopped in the %s window", name));
+                window_stopped = 1'b1;
+                return;
+            end
+            window_reads++;
+            if (data != 32'h0 || answer != 2'b00) begin
+                nonzero++;
+                fail($sformatf("%s word at 0x%04h read 0x%08h with response %b, expected 0x00000000 OKAY",
+                    name, base + 16'(stride * word), data, answer));
+            end
+        end
+        $display("reset_random_stimulus: %s window done, %0d of %0d words differ from zero", name, nonzero, words);
+    endtask
+
     // Guard against a hung run
     initial begin
-        #((CORE_RESET_CYCLES + QUIET_CYCLES + MAX_REGISTERS * (4 * READ_TIMEOUT + 8) + 100) * 1000);
+        #((CORE_RESET_CYCLES + QUIET_CYCLES + (MAX_REGISTERS + WINDOW_WORDS) * (4 * READ_TIMEOUT + 8) + 100) * 1000);
         fail("time-out");
         $display("reset_random_stimulus: FAIL (%0d errors)", errors);
         $fatal(1);
@@ -306,14 +338,25 @@ module reset_random_stimulus;
             end
         end
 
+        // Read every word of the four windows, which must read zero after the
+        // core reset although the macros and the remap register file keep
+        // their random contents
+        if (reads == registers) begin
+            phase = "window reads";
+            read_window("log counts", 16'h2000, 2048, 4);
+            read_window("sector flags", 16'h4000, 4096, 4);
+            read_window("layer state", 16'h8000, 1024, 4);
+            read_window("remap table", 16'hA000, 256, 4);
+        end
+
         // Idle again after the reads
         axi_quiet = 1'b1;
         phase = "idle after the reads";
         repeat (20) @(posedge clk);
 
         if (errors == 0) begin
-            $display("reset_random_stimulus: PASS (%0d registers read at their reset values, %0d clk cycles checked)",
-                reads, core_edges - 4);
+            $display("reset_random_stimulus: PASS (%0d registers read at their reset values, %0d window words at zero, %0d clk cycles checked)",
+                reads, window_reads, core_edges - 4);
             $finish(0);
         end else begin
             $display("reset_random_stimulus: FAIL (%0d errors)", errors);
