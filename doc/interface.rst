@@ -24,7 +24,10 @@ Port            Direction Description
 Every register samples on the rising edge. Each reset passes a two-flop
 synchronizer in its own domain and a distribution register, so the logic
 behind it leaves reset on the third rising edge of its clock after the pin
-rises, and enters reset on the third edge after the pin falls.
+rises, and enters reset on the third edge after the pin falls. Registers
+behind it take their reset values from the fourth rising edge after the pin
+falls through the third after it rises, so a beat or access is first taken at
+the fourth edge after the pin rises.
 
 Minimum reset lengths:
 
@@ -50,11 +53,12 @@ What a reset of one domain alone does:
   is in reset, ``page_count_valid`` and ``rec_valid`` are low, fail beats are
   dropped, step ends are ignored, and the AXI side answers every access to a
   core window or to ``REMAP_REQUEST`` with SLVERR in the cycle after it is
-  accepted. A window read that is waiting for the core when the core reset
-  starts is answered with SLVERR. Status registers read their reset values.
+  accepted. A window read or ``REMAP_REQUEST`` write that is waiting for the
+  core when the core reset starts is answered with SLVERR. Status registers read their reset values.
 * ``axi_aresetn`` alone returns the AXI slave to idle and the configuration
   registers to their reset values. Every AXI ready and valid output is low
-  during the reset. A core access that is still outstanding is withdrawn, and
+  from the edge at which the slave's logic enters reset until it leaves
+  reset. A core access that is still outstanding is withdrawn, and
   the core drops it, whether it was waiting for a macro port or had already
   read its data. After the reset ends, ``s_axi_awready`` and ``s_axi_arready``
   stay low until the core reports that no withdrawn access is left in it, so
@@ -177,7 +181,10 @@ The slave port is AXI4-Lite with a 16-bit byte address and 32-bit data, on
 
 The slave serves one access at a time. A write is accepted when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, with ``s_axi_awready`` and
-``s_axi_wready`` high together for one cycle. When a read and a write are both
+``s_axi_wready`` high together for one cycle, and a read with
+``s_axi_arready`` high for one cycle. An access takes effect only if its
+valids are still high at the edge that ends that cycle. A master that enters
+reset drops them, and the access is then dropped. When a read and a write are both
 waiting while the slave is idle, the write is served first. The two low
 address bits are ignored. Byte lanes whose ``s_axi_wstrb`` bit is low keep
 their value. Responses are OKAY (00), SLVERR (10) or DECERR (11).
@@ -235,14 +242,16 @@ by the core with the first beat of every page. The classifier settings
 (``LAYER_THRESHOLD``, ``CROSS_STRINGS``, ``PILLAR_THRESHOLD``,
 ``REMAP_KINDS``) are sampled with the first accepted ``fail_first`` beat after
 each accepted step end (and after the core reset), and that copy is used for the scan of the step
-when it ends. A step that saw no beat is scanned with the values at its step
+when it ends. A ``fail_first`` beat in the cycle of the step end counts as
+after it. A step that saw no beat is scanned with the values at its step
 end. So a write during step 5 applies to step 6 at the earliest, and a whole
 step is always classified with one set of values. ``REMAP_PARTNERS`` is read
 when the solver serves a request.
 
 A write to ``REMAP_REQUEST`` queues a solver request. Its write response is
 given once the core has taken the request, which waits while the solver queue
-is full. A request with an empty plane mask is discarded.
+is full. Bytes whose strobe is low are taken as zero, and a request with an
+empty plane mask is discarded.
 
 Status
 ~~~~~~
@@ -328,19 +337,24 @@ is written into its plane's word:
 After a scan the word still holds the scanned step's data, which software can
 read back until the next update to that layer replaces it.
 
-Step order. Each plane has an open step, the step of its fresh data, set by
-the first update after a scan (or after the core reset). An update whose step
-differs from its plane's open step, arriving while that plane is not being
-scanned, waits at the head of the queue until that plane's next scan has
-passed its layer. Updates behind it wait too. Data of two steps is therefore
-never added together.
+Step order. The engine has one open step, the step of the pages logged
+since the last accepted step end (or the core reset). It is set by the first
+update that a plane takes after the step end, other than an update of the
+closing step. An accepted step end closes the open step, and the closing step
+is then the step given by ``sweep_step`` or the open step as it stood at the
+step end. Until its scan of that step end has started, a plane takes only
+updates of the closing step, whether or not it had a page of that step. Once
+its scan has ended, a plane takes updates of the open step, or any update
+while no step is open. Any other update waits at the head of the queue until
+its plane's next scan has passed its layer, and the updates behind it wait
+too. Data of two steps is therefore never added together.
 
 Sweep step scan
 ---------------
 
 An accepted step end starts a scan of all four planes. A plane's scan starts
 once 8 cycles have passed since the step end and the queue holds no update
-for that plane whose step is the plane's open step or the ending step. It reads layers 0 to 255,
+of the closing step for that plane. It reads layers 0 to 255,
 one per cycle, from the count and flag macros of its plane, and clears each
 layer's ``fresh`` bit as it reads it. A layer that is not ``fresh`` reads as
 zero counts and flags. With four lanes the planes are scanned side by side.
@@ -393,12 +407,13 @@ Pillar end   Sectors of a string whose pillar run (``PILLAR_THRESHOLD`` or more
 
 A run is reported once, when it ends: at the first layer that breaks it or at
 the end of the scan. Runs that end at the same layer, and pillar sectors that
-start or end at the same layer, are reported together. A pillar run longer
+start at one layer, or end at one layer, are reported together. A pillar run longer
 than 255 layers cannot occur.
 
 Record order. A plane's records are sent in the order of the layer at which
 they are found: a run is found at the layer after its last layer, and runs
-open at layer 255 are found after the scan. Within one layer the order is
+open at layer 255 are found after the scan. A Pillar start is found at its
+own layer. Within one layer the order is
 Layer or Adjacent for strings 0 to 3, then Cross, then Pillar end for strings
 0 to 3, then Pillar start for strings 0 to 3. Pillar records are sent only
 for strings with a sector set. The plane's step summary follows its last
@@ -484,8 +499,8 @@ plane's macros in one cycle              the scan, then other updates, then
 Update behind the scan pointer           Written at once, the scan pauses for
                                          its one or two port cycles
 Update at or ahead of the scan pointer   Waits until the pointer has passed
-Update of a new step before the old      Waits until the plane's next scan has
-step's scan                              passed its layer
+Update of another step than the closing Waits until the plane's next scan has
+one, before its plane's scan has started passed its layer
 Two solver requests on one free index    The first takes it, the second takes
                                          the next common free index
 Scan request and AXI request in one      The scan request is queued first

@@ -71,6 +71,8 @@ module axi_registers #(
     state_t       state;
     logic         start_write;
     logic         start_read;
+    logic         write_taken;
+    logic         read_taken;
     logic [31:0]  wdata;
     logic [3:0]   wstrb;
     logic [31:0]  byte_mask;
@@ -149,6 +151,12 @@ module axi_registers #(
     assign start_write = (state == IDLE) && !acc_ack && !acc_busy && s_axi_awvalid && s_axi_wvalid;
     assign start_read = (state == IDLE) && !acc_ack && !acc_busy && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
 
+    // Go on only with a transfer at the ready edge
+    // A master that enters reset drops its valids while the slave's ready is
+    // high, and such an access returns to idle without effect.
+    assign write_taken = (state == WRITE) && s_axi_awvalid && s_axi_wvalid;
+    assign read_taken = (state == READ) && s_axi_arvalid;
+
     // Access sequence
     always_ff @(posedge axi_clk) begin
         if (axi_rst) begin
@@ -174,7 +182,9 @@ module axi_registers #(
                 WRITE: begin
                     s_axi_awready <= 1'b0;
                     s_axi_wready <= 1'b0;
-                    if (request_register && !core_rst) begin
+                    if (!write_taken) begin
+                        state <= IDLE;
+                    end else if (request_register && !core_rst) begin
                         state <= CORE;
                         acc_req <= 1'b1;
                     end else begin
@@ -184,7 +194,9 @@ module axi_registers #(
                 end
                 READ: begin
                     s_axi_arready <= 1'b0;
-                    if (core_window && !core_rst) begin
+                    if (!read_taken) begin
+                        state <= IDLE;
+                    end else if (core_window && !core_rst) begin
                         state <= CORE;
                         acc_req <= 1'b1;
                     end else begin
@@ -292,7 +304,7 @@ module axi_registers #(
             pillar_threshold <= 8'd8;
             remap_kinds <= 4'hF;
             remap_partners <= 4'hF;
-        end else if (state == WRITE && config_register) begin
+        end else if (write_taken && config_register) begin
             case (word)
                 6'd2: sector_beats <= clamped_beats;
                 6'd3: sector_threshold <= written_value[12:0];

@@ -144,8 +144,12 @@ module defect_screen #(
     logic [15:0] head_count;
     logic [31:0] head_flags;
     logic [PLANES-1:0] head_pop;
-    logic [PLANES-1:0] open_valid;
-    logic [8*PLANES-1:0] open_step;
+    logic [PLANES-1:0] open_take;
+    logic        step_closing;
+    logic        open_valid;
+    logic [7:0]  open_step;
+    logic        closing_valid;
+    logic [7:0]  closing_step;
     logic [PLANES-1:0] plane_pending;
     logic        page_logged;
     logic        update_overflow;
@@ -169,9 +173,13 @@ module defect_screen #(
         .head_count      (head_count),
         .head_flags      (head_flags),
         .head_pop        (|head_pop),
+        .open_take       (|open_take),
+        .step_closing    (step_closing),
+        .ending_step     (scan_step),
         .open_valid      (open_valid),
         .open_step       (open_step),
-        .ending_step     (scan_step),
+        .closing_valid   (closing_valid),
+        .closing_step    (closing_step),
         .plane_pending   (plane_pending),
         .page_logged     (page_logged),
         .update_overflow (update_overflow)
@@ -213,6 +221,7 @@ module defect_screen #(
         .scan_done             (scan_done),
         .scan_flagged          (scan_flagged),
         .summary_sent          (summary_sent),
+        .step_closing          (step_closing),
         .scan_start            (scan_start),
         .scan_layer_threshold  (scan_layer_threshold),
         .scan_cross_strings    (scan_cross_strings),
@@ -263,8 +272,13 @@ module defect_screen #(
             .head_count      (head_count),
             .head_flags      (head_flags),
             .head_pop        (head_pop[plane]),
-            .open_valid      (open_valid[plane]),
-            .open_step       (open_step[8*plane +: 8]),
+            .step_closing    (step_closing),
+            .ending_step     (scan_step),
+            .closing_valid   (closing_valid),
+            .closing_step    (closing_step),
+            .open_valid      (open_valid),
+            .open_step       (open_step),
+            .open_take       (open_take[plane]),
             .busy            (slice_busy[plane]),
             .scan_active     (scan_active[plane]),
             .scan_pointer    (scan_pointer[9*plane +: 9]),

@@ -16,8 +16,13 @@ module log_slice #(
     input  logic [31:0]  head_flags,
     output logic         head_pop,
 
-    output logic         open_valid,
-    output logic [7:0]   open_step,
+    input  logic         step_closing,
+    input  logic [7:0]   ending_step,
+    input  logic         closing_valid,
+    input  logic [7:0]   closing_step,
+    input  logic         open_valid,
+    input  logic [7:0]   open_step,
+    output logic         open_take,
     output logic         busy,
 
     input  logic         scan_active,
@@ -52,7 +57,9 @@ module log_slice #(
 
     logic         head_ours;
     logic         head_behind;
-    logic         head_in_step;
+    logic         head_closing;
+    logic         head_open;
+    logic         scan_owed;
     logic         head_fresh;
     logic         take_head;
 
@@ -81,11 +88,19 @@ module log_slice #(
     logic         scan_begins;
 
     // Decide whether the queue head can be taken
+    // From a step end until its scan begins, a plane takes only updates of
+    // the closing step, whether or not it saw a page of that step. Any other
+    // step waits for the scan to pass its layer. The step end's own cycle
+    // takes nothing, because the closing step is loaded in it.
     assign update_busy = update_read || update_wait || update_merge || update_write;
     assign head_ours = head_valid && head_plane == 2'(PLANE) && !update_busy;
     assign head_behind = scan_active && {1'b0, head_layer} < scan_pointer;
-    assign head_in_step = !scan_active && (!open_valid || head_step == open_step);
-    assign take_head = head_ours && (head_behind || head_in_step);
+    assign head_closing = scan_owed && !scan_active
+        && (head_step == ending_step || (closing_valid && head_step == closing_step));
+    assign head_open = !scan_owed && !scan_active && !step_closing
+        && (!open_valid || head_step == open_step);
+    assign take_head = head_ours && (head_behind || head_closing || head_open);
+    assign open_take = take_head && !head_closing;
     assign head_fresh = layer_fresh[head_layer];
 
     assign head_pop = take_head;
@@ -115,22 +130,16 @@ module log_slice #(
         end
     end
 
-    // Track the open step
+    // Owe a scan from the step end until it begins
     assign scan_begins = scan_active && !scan_was_active;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             scan_was_active <= 1'b0;
-            open_valid <= 1'b0;
+            scan_owed <= 1'b0;
         end else begin
             scan_was_active <= scan_active;
-            open_valid <= take_head || (open_valid && !scan_begins);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (take_head && !open_valid) begin
-            open_step <= head_step;
+            scan_owed <= step_closing || (scan_owed && !scan_begins);
         end
     end
 

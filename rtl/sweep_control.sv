@@ -21,6 +21,7 @@ module sweep_control (
     input  logic [3:0]  scan_flagged,
     input  logic [3:0]  summary_sent,
 
+    output logic        step_closing,
     output logic [3:0]  scan_start,
     output logic [15:0] scan_layer_threshold,
     output logic [2:0]  scan_cross_strings,
@@ -63,6 +64,7 @@ module sweep_control (
     // Accept a step end only when idle
     assign step_accept = pin_valid && !busy;
     assign step_overrun = pin_valid && busy;
+    assign step_closing = step_accept;
 
     // Count cycles since the step end was on the pins
     // The accept cycle is the first after the pin cycle, so it shows 1
@@ -82,21 +84,31 @@ module sweep_control (
     assign step_cycles = step_accept ? 10'd1 : cycle_count;
 
     // Delay the settings to line up with the registered pins
-    // page_start and the accept both come one cycle after their pin cycle,
-    // so the settings are taken as they stood in that pin cycle.
+    // The accept comes one cycle after its pin cycle and page_start two, so
+    // each takes the settings as they stood in its own pin cycle.
     logic [15:0] live_layer_threshold;
     logic [2:0]  live_cross_strings;
     logic [7:0]  live_pillar_threshold;
     logic [3:0]  live_remap_kinds;
+    logic [15:0] beat_layer_threshold;
+    logic [2:0]  beat_cross_strings;
+    logic [7:0]  beat_pillar_threshold;
+    logic [3:0]  beat_remap_kinds;
 
     always_ff @(posedge clk) begin
         live_layer_threshold <= layer_threshold;
         live_cross_strings <= cross_strings;
         live_pillar_threshold <= pillar_threshold;
         live_remap_kinds <= remap_kinds;
+        beat_layer_threshold <= live_layer_threshold;
+        beat_cross_strings <= live_cross_strings;
+        beat_pillar_threshold <= live_pillar_threshold;
+        beat_remap_kinds <= live_remap_kinds;
     end
 
     // Sample the settings with the first beat of a step
+    // A page_start in the accept cycle comes from a beat one cycle before
+    // the step end, so it still belongs to the ending step.
     logic        step_unseen;
     logic [15:0] step_layer_threshold;
     logic [2:0]  step_cross_strings;
@@ -106,19 +118,19 @@ module sweep_control (
     always_ff @(posedge clk) begin
         if (rst) begin
             step_unseen <= 1'b1;
-        end else if (page_start) begin
-            step_unseen <= 1'b0;
         end else if (step_accept) begin
             step_unseen <= 1'b1;
+        end else if (page_start) begin
+            step_unseen <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (page_start && (step_unseen || step_accept)) begin
-            step_layer_threshold <= live_layer_threshold;
-            step_cross_strings <= live_cross_strings;
-            step_pillar_threshold <= live_pillar_threshold;
-            step_remap_kinds <= live_remap_kinds;
+        if (page_start && step_unseen && !step_accept) begin
+            step_layer_threshold <= beat_layer_threshold;
+            step_cross_strings <= beat_cross_strings;
+            step_pillar_threshold <= beat_pillar_threshold;
+            step_remap_kinds <= beat_remap_kinds;
         end
     end
 
@@ -126,16 +138,21 @@ module sweep_control (
     // A step that saw no beat is scanned with the values at its step end.
     always_ff @(posedge clk) begin
         if (step_accept) begin
-            if (step_unseen) begin
-                scan_layer_threshold <= live_layer_threshold;
-                scan_cross_strings <= live_cross_strings;
-                scan_pillar_threshold <= live_pillar_threshold;
-                scan_remap_kinds <= live_remap_kinds;
-            end else begin
+            if (!step_unseen) begin
                 scan_layer_threshold <= step_layer_threshold;
                 scan_cross_strings <= step_cross_strings;
                 scan_pillar_threshold <= step_pillar_threshold;
                 scan_remap_kinds <= step_remap_kinds;
+            end else if (page_start) begin
+                scan_layer_threshold <= beat_layer_threshold;
+                scan_cross_strings <= beat_cross_strings;
+                scan_pillar_threshold <= beat_pillar_threshold;
+                scan_remap_kinds <= beat_remap_kinds;
+            end else begin
+                scan_layer_threshold <= live_layer_threshold;
+                scan_cross_strings <= live_cross_strings;
+                scan_pillar_threshold <= live_pillar_threshold;
+                scan_remap_kinds <= live_remap_kinds;
             end
             scan_step <= pin_step;
             scan_last <= pin_last;

@@ -21,9 +21,13 @@ module update_queue (
     output logic [31:0] head_flags,
     input  logic        head_pop,
 
-    input  logic [3:0]  open_valid,
-    input  logic [31:0] open_step,
+    input  logic        open_take,
+    input  logic        step_closing,
     input  logic [7:0]  ending_step,
+    output logic        open_valid,
+    output logic [7:0]  open_step,
+    output logic        closing_valid,
+    output logic [7:0]  closing_step,
     output logic [3:0]  plane_pending,
 
     output logic        page_logged,
@@ -93,14 +97,15 @@ module update_queue (
             end
         end
 
-        // Match the open step of the entry's plane or the ending step
+        // Match the closing step
+        logic closing_match;
+
+        assign closing_match = slot_step[slot] == ending_step
+            || (closing_valid && slot_step[slot] == closing_step);
+
         for (genvar plane = 0; plane < 4; plane++) begin : g_plane
-            logic open_match;
-            logic ending_match;
-            assign open_match = open_valid[plane] && slot_step[slot] == open_step[8 * plane +: 8];
-            assign ending_match = slot_step[slot] == ending_step;
             assign slot_pending[slot][plane] = slot_valid[slot] && slot_plane[slot] == 2'(plane)
-                && (open_match || ending_match);
+                && closing_match;
         end
     end
 
@@ -112,6 +117,30 @@ module update_queue (
     assign head_string = slot_string[0];
     assign head_count = slot_count[0];
     assign head_flags = slot_flags[0];
+
+    // Track the open step of the engine
+    // A step end closes it, and the first update taken after that, other
+    // than one of the closing step, opens the next.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            open_valid <= 1'b0;
+            closing_valid <= 1'b0;
+        end else if (step_closing) begin
+            open_valid <= 1'b0;
+            closing_valid <= open_valid;
+        end else if (open_take) begin
+            open_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (step_closing) begin
+            closing_step <= open_step;
+        end
+        if (open_take && !open_valid) begin
+            open_step <= head_step;
+        end
+    end
 
     // Register the pending planes and the status pulses
     // plane_pending lags the queue by one cycle. This is safe because a pop
