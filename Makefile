@@ -60,11 +60,11 @@ finish: trunks
 	$(ORFS) finish
 
 # ECO round on the routed database with extracted parasitics, then the
-# corner repair and the final report of the ECO variant. A second round
+# corner edits and the final report of the ECO variant. A second round
 # starts from that report when the first leaves a miss, because the nets it
 # changed were repaired on estimates. The ECO round runs again only when the
-# routed database or its script changes, and the corner repair when its
-# script or the ECO round's database does.
+# routed database or its script changes, and the edits when their script
+# or the ECO round's database does.
 eco: finish
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
 
@@ -73,31 +73,23 @@ $(FINAL)/6_eco.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl
 		ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb
 	cp $(FINAL)/6_1_fill.odb $@
 
-$(FINAL)/6_corners.odb: $(FINAL)/6_eco.odb flow/trunk_corners.tcl
-	$(call trunk_corners,6_corners_1,$(FINAL)/6_eco.odb,$@)
-
-$(FINAL)/6_final.gds: $(FINAL)/6_corners.odb flow/trunk_corner_edits.tcl
+$(FINAL)/6_final.gds: $(FINAL)/6_eco.odb flow/trunk_corner_edits.tcl
 	rm -f $@
-	$(call corner_edits,6_edits_1,$(FINAL)/6_corners.odb)
+	$(call corner_edits,6_edits_1,$(FINAL)/6_eco.odb)
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(ORFS_ECO) do-6_report
 	if [ -s $(FINAL)/6_eco_left.txt ]; then \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
 			ECO_INPUT=$(CURDIR)/$(FINAL)/6_final.odb && \
-		$(call trunk_corners,6_corners_2,$(FINAL)/6_1_fill.odb,$(FINAL)/6_corners_2.odb) && \
-		$(call corner_edits,6_edits_2,$(FINAL)/6_corners_2.odb) && \
+		$(call corner_edits,6_edits_2,$(FINAL)/6_1_fill.odb) && \
 		cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc && \
 		$(ORFS_ECO) do-6_report; \
 	fi
 	$(ORFS_ECO) do-gds
 
-# Signal wires that end diagonally too close to a trunk shape routed again,
-# since the detailed route holds the trunks as special wiring and does not
-# check their corners (run route-6), then the patches at the places left
-# moved (run route-8). The repair is a stage of its own, so that a change of
-# the edits does not route again.
-trunk_corners = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/trunk_corners.tcl RUN_LOG_NAME_STEM=$(1) \
-	ECO_INPUT=$(CURDIR)/$(2) CORNER_OUTPUT=$(CURDIR)/$(3)
+# Pin access vias and their patches beside a trunk landing, which the
+# corner squares of the detailed route do not keep out, extended by rule
+# until the router's checker finds no corner spacing marker there
 corner_edits = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/trunk_corner_edits.tcl RUN_LOG_NAME_STEM=$(1) \
 	ECO_INPUT=$(CURDIR)/$(2) EDIT_OUTPUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
 

@@ -11,8 +11,9 @@ sweep step it scans the logs for layer and pillar defects and sends defect
 records to the sequencer. At the last step of a block it maps the block onto
 a spare block that is common to its multi-plane partners.
 
-The engine is one flat hard block on ASAP7 at 1.0 GHz, with about 50,000
-cells and nine SRAM macros. Its ports and registers are specified in
+The engine is one flat hard block on ASAP7 at 1.0 GHz, with nine SRAM
+macros and 75,260 placed cells, 13,403 of them hold buffers (62,332
+synthesized, run ``release-1.1``). Its ports and registers are specified in
 *Interface of the defect screening engine*, which states every rule that a
 testbench checks. This page explains how the block is built to meet them and
 derives its sizes and margins. Placement in the chip is covered in
@@ -187,13 +188,17 @@ Sweep step scan and classification
 ``sweep_control`` registers the ``sweep_`` pins and accepts a step end when
 the previous step's scans and summaries are done. It holds two copies of the
 classifier settings. The step copy is loaded from the AXI registers with the
-first beat after each accepted step end, and the scan copy is loaded from the
-step copy when the step ends. Every step is therefore classified with the
-values that were in force when its first beat arrived, and a step that saw no
-beat takes the values at its end.
+first ``fail_first`` beat after each accepted step end, and the scan copy is
+loaded from the step copy when the step ends. Every step is therefore
+classified with the values that were in force when its first page began, and
+a step that saw no beat takes the values at its end.
 
 A plane's scan starts 8 cycles after the step end, once no update of the
-ending step for that plane is left in the queue or being written. The lane
+closing step for that plane is left in the queue or being written. The
+queue's head is taken in step order: the engine keeps one open step, and a
+slice owes a scan from the step end until its scan begins, during which it
+takes only updates of the closing step (*Interface of the defect screening
+engine*, section The log). The lane
 asks for one layer per cycle from layer 0 to 255. The slice grants the read
 unless an update behind the pointer takes the port, clears the layer's
 ``fresh`` bit on the grant, and returns the counts and flags three cycles
@@ -331,7 +336,7 @@ the 5 updates that can then wait. The parameter is set to the count that
 comes nearest the 50,000-cell estimate at the first synthesis of the full
 design.
 
-The first synthesis (run ``synth-1`` in ``runs/``) gave these counts with
+The first synthesis (run ``place-1``) gave these counts with
 ``LANES`` = 2, at the slow corner with LVT and SLVT cells, before scan
 flops, placement buffers and the clock tree:
 
@@ -948,45 +953,41 @@ before that route, because the router otherwise ends in a segmentation
 fault when it writes back the access points of the held nets' pins. The
 ECO round holds the trunks the same way around its own detailed route.
 
-Run ``route-6`` took this flow through ``make signoff``. The rule check
-found no trunk piece off M6 and M7, but the router does not check the
-convex corner rule of M2 and M3 (0.020 um) against held special wiring,
-and left 39 signal wires 0.018 um diagonally from a trunk shape.
-``flow/trunk_corners.tcl`` repairs this on the ECO round's database, as a
-stage of its own. It flags every signal shape that comes diagonally within
-the corner spacing of a trunk shape on M2 to M5 (0.020 um on M2 and M3,
-0.040 um on M4 and M5). It then blocks the squares beyond all four corners
-of each flagged trunk shape and routes the flagged signal nets again with
-the trunks held. A square beyond one corner alone is not enough, since the
-router then moves the wire one track over, where it ends beside the stub's
-opposite corner. Squares on M2 within 0.054 um of a cell's signal pin are
-left open. The rounds repeat
-with the squares kept, four at most, until nothing is flagged, and the
-squares are removed before the database is written. A round that would
-block no new trunk shape ends the repair.
+The router does not check the convex corner rule of M2 to M5 (0.020 um
+on M2 and M3, 0.040 um on M4 and M5) against held special wiring. Without
+a guard it left 39 signal wires 0.018 um diagonally from a trunk shape
+(run ``route-6``). ``trunk_hold`` therefore blocks the squares beyond the
+four corners of every trunk shape on M2 to M5 while the trunks are held,
+in the detailed route and in the ECO round alike, and removes them when it
+writes the trunks back. A square beyond one corner alone is not enough,
+since the router then moves the wire one track over, where it ends beside
+the shape's opposite corner. Squares on M2 within 0.054 um of a cell's
+signal pin are left open, because M2 carries the pin access. On the
+release 1.1 placement this blocks 64,247 squares, and the detailed route
+ends with 0 violations (run ``route-10``).
 
-Each round also routes again every signal net whose wire ends without
-extension on one of its own pins at a gcell line. The router splits wires
-at the edges of its worker boxes, and a later worker whose edge runs along
-that line takes the pin from the split point but finds none of the pin's
-access points inside its box, and stops with DRT-1231 (run ``route-7``:
-an M2 scan-input pin of a flop). In run ``route-8`` the repair flagged 226
-shapes on 74 nets, routed 100 and then 18 nets again in two rounds, and
-left 2 places that the signoff command's routing check flags. At both, the
-rule is broken by the enclosure of a signal pin's access via beside a
-trunk's landing, which the squares do not keep out.
+Pin access lays a signal pin's access via and its patch without seeing
+the squares, so a patch can still end diagonally within the corner
+spacing of a trunk's landing. ``flow/trunk_corner_edits.tcl`` mends such
+places by rule, as a stage of its own after the ECO round. It lists the
+signal shapes that lie diagonally within the corner spacing of a trunk
+shape, runs the router's checker in a box around each, and at each corner
+marker extends one of the two shapes along the axis whose gap already
+meets the layer's spacing, until both run side by side. The signal's
+shape is tried first, then the trunk's, each to the layer's width past the
+other's edge, to its far end and one width beyond. A patch is grown in
+place, since the checker still sees the corner of a patch that another
+patch covers. Every try is judged by the checker in a session of its own
+on a written copy, because within the editing session it keeps seeing a
+patch as it was before the edit. The stage stops when a place has no
+try left.
 
-``flow/trunk_corner_edits.tcl`` then edits those two places on the
-repaired database, as a stage of its own. A via on a pin of 0.018 um
-cannot move, so it moves patches: the trunk's M2 area patch goes to the
-other side of its via, which keeps the minimum area, a signal's M2 patch
-beside it is dropped, and a signal's M3 patch is extended so that it runs
-beside the trunk at the minimum spacing instead of ending at its corner.
-Each edit names its patch by layer, point and offsets, and the stage stops
-when it does not find one, so a changed layout cannot pass it unseen. In
-run ``route-9`` the signoff command passed this layout, with routing and
-drc clean. Release 1.1 (run ``release-1.1``) built the same flow from a
-clean clone, and every stage wrote the same database as in ``route-9``.
+The squares replace the corner repair of release 1.1, which routed the
+flagged signal nets again in up to four rounds (70 min at 12 threads in
+run ``release-1.1``) and still needed three edits named by their
+coordinates. On release 1.1's repaired database the rule mends the same
+two places with one extension each, and on the detailed route with the
+squares it mends the two places left there (run ``route-10``).
 
 RTL freeze
 ----------
