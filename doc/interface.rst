@@ -499,7 +499,7 @@ plane's macros in one cycle              the scan, then other updates, then
 Update behind the scan pointer           Written at once, the scan pauses for
                                          its one or two port cycles
 Update at or ahead of the scan pointer   Waits until the pointer has passed
-Update of another step than the closing Waits until the plane's next scan has
+Update of a step other than the closing  Waits until the plane's next scan has
 one, before its plane's scan has started passed its layer
 Two solver requests on one free index    The first takes it, the second takes
                                          the next common free index

@@ -47,3 +47,4 @@ records below give the cause, the fix and the figures of each.
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It
 was last written by ``release-1.1``.
+* ``route-10.rst``: corner squares in the detailed route, and corner edits by rule in place of the corner repair and the coordinate table
