@@ -344,17 +344,21 @@ closing step. An accepted step end closes the open step, and the closing step
 is then the step given by ``sweep_step`` or the open step as it stood at the
 step end. Until its scan of that step end has started, a plane takes only
 updates of the closing step, whether or not it had a page of that step. Once
-its scan has ended, a plane takes updates of the open step, or any update
-while no step is open. Any other update waits at the head of the queue until
-its plane's next scan has passed its layer, and the updates behind it wait
-too. Data of two steps is therefore never added together.
+its scan has ended, a plane takes updates of the open step or the closing
+step, or any update while no step is open. Any other update waits at the
+head of the queue until its plane's next scan has passed its layer, and the
+updates behind it wait too. Data of two steps is therefore never added
+together, as long as every page of a step ends before the first page of the
+next step. A page that ends after a page of the next step, which only a late
+step end allows, can be scanned with the next step.
 
 Sweep step scan
 ---------------
 
 An accepted step end starts a scan of all four planes. A plane's scan starts
 once 8 cycles have passed since the step end and the queue holds no update
-of the closing step for that plane. It reads layers 0 to 255,
+of the closing step for that plane ahead of an update of another step. It
+reads layers 0 to 255,
 one per cycle, from the count and flag macros of its plane, and clears each
 layer's ``fresh`` bit as it reads it. A layer that is not ``fresh`` reads as
 zero counts and flags. With four lanes the planes are scanned side by side.

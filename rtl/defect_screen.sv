@@ -146,6 +146,7 @@ module defect_screen #(
     logic [PLANES-1:0] head_pop;
     logic [PLANES-1:0] open_take;
     logic        step_closing;
+    logic        ending_valid;
     logic        open_valid;
     logic [7:0]  open_step;
     logic        closing_valid;
@@ -176,6 +177,7 @@ module defect_screen #(
         .open_take       (|open_take),
         .step_closing    (step_closing),
         .ending_step     (scan_step),
+        .ending_valid    (ending_valid),
         .open_valid      (open_valid),
         .open_step       (open_step),
         .closing_valid   (closing_valid),
@@ -273,6 +275,7 @@ module defect_screen #(
             .head_flags      (head_flags),
             .head_pop        (head_pop[plane]),
             .step_closing    (step_closing),
+            .ending_valid    (ending_valid),
             .ending_step     (scan_step),
             .closing_valid   (closing_valid),
             .closing_step    (closing_step),

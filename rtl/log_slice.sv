@@ -17,6 +17,7 @@ module log_slice #(
     output logic         head_pop,
 
     input  logic         step_closing,
+    input  logic         ending_valid,
     input  logic [7:0]   ending_step,
     input  logic         closing_valid,
     input  logic [7:0]   closing_step,
@@ -57,6 +58,7 @@ module log_slice #(
 
     logic         head_ours;
     logic         head_behind;
+    logic         head_in_closing;
     logic         head_closing;
     logic         head_open;
     logic         scan_owed;
@@ -91,16 +93,20 @@ module log_slice #(
     // From a step end until its scan begins, a plane takes only updates of
     // the closing step, whether or not it saw a page of that step. Any other
     // step waits for the scan to pass its layer. The step end's own cycle
-    // takes nothing, because the closing step is loaded in it.
+    // takes nothing new, because the closing step is loaded in it. A closing
+    // update that comes after the scan, which only steps whose pages
+    // interleave can give, is taken as well, so that it never holds the queue
+    // for a whole step.
     assign update_busy = update_read || update_wait || update_merge || update_write;
     assign head_ours = head_valid && head_plane == 2'(PLANE) && !update_busy;
     assign head_behind = scan_active && {1'b0, head_layer} < scan_pointer;
-    assign head_closing = scan_owed && !scan_active
-        && (head_step == ending_step || (closing_valid && head_step == closing_step));
+    assign head_in_closing = (ending_valid && head_step == ending_step)
+        || (closing_valid && head_step == closing_step);
+    assign head_closing = !scan_active && head_in_closing;
     assign head_open = !scan_owed && !scan_active && !step_closing
         && (!open_valid || head_step == open_step);
     assign take_head = head_ours && (head_behind || head_closing || head_open);
-    assign open_take = take_head && !head_closing;
+    assign open_take = take_head && !head_in_closing;
     assign head_fresh = layer_fresh[head_layer];
 
     assign head_pop = take_head;

@@ -24,6 +24,7 @@ module update_queue (
     input  logic        open_take,
     input  logic        step_closing,
     input  logic [7:0]  ending_step,
+    output logic        ending_valid,
     output logic        open_valid,
     output logic [7:0]  open_step,
     output logic        closing_valid,
@@ -49,6 +50,8 @@ module update_queue (
     logic [DEPTH-1:0]       moved_valid;
     logic [DEPTH-1:0]       load;
     logic [DEPTH-1:0][3:0]  slot_pending;
+    logic [DEPTH-1:0]       slot_closing;
+    logic [DEPTH-1:0]       slot_held;
     logic [3:0]             pending;
 
     // Take the new entry
@@ -97,15 +100,22 @@ module update_queue (
             end
         end
 
-        // Match the closing step
-        logic closing_match;
-
-        assign closing_match = slot_step[slot] == ending_step
+        // Match the closing step ahead of any other step
+        // An entry of another step can wait for a scan, so the closing
+        // entries behind it are left out. A scan that waited for them could
+        // wait for itself.
+        assign slot_closing[slot] = (ending_valid && slot_step[slot] == ending_step)
             || (closing_valid && slot_step[slot] == closing_step);
+
+        if (slot == 0) begin : g_head
+            assign slot_held[slot] = 1'b0;
+        end else begin : g_behind
+            assign slot_held[slot] = slot_held[slot - 1] || (slot_valid[slot - 1] && !slot_closing[slot - 1]);
+        end
 
         for (genvar plane = 0; plane < 4; plane++) begin : g_plane
             assign slot_pending[slot][plane] = slot_valid[slot] && slot_plane[slot] == 2'(plane)
-                && closing_match;
+                && slot_closing[slot] && !slot_held[slot];
         end
     end
 
@@ -123,9 +133,11 @@ module update_queue (
     // than one of the closing step, opens the next.
     always_ff @(posedge clk) begin
         if (rst) begin
+            ending_valid <= 1'b0;
             open_valid <= 1'b0;
             closing_valid <= 1'b0;
         end else if (step_closing) begin
+            ending_valid <= 1'b1;
             open_valid <= 1'b0;
             closing_valid <= open_valid;
         end else if (open_take) begin
