@@ -62,7 +62,9 @@
       "+test=reset_start",
       "+test=reset_each",
       "+test=registers",
-      "+test=irregular"
+      "+test=irregular",
+      "+test=step_order",
+      "+test=settings_copy"
     ]
   },
   "spec": "doc/interface.rst",
