@@ -346,7 +346,8 @@ to keep:
 * Pulse ``sweep_valid`` at or after the cycle in which the last beat of the
   step's last page is on the ``fail_`` pins, and before the first page of
   the next step ends. The update queue is sized on that timing, and a later
-  step end can make it overflow.
+  step end can make it overflow. A page that ends after a page of the next
+  step can then be scanned with the next step.
 * Wait for the step summary records of all four planes before you end the
   next step. A step end that comes earlier is ignored and counted in
   ``STEP_OVERRUNS``. With the block's two classifier lanes the scans end

@@ -194,11 +194,14 @@ classified with the values that were in force when its first page began, and
 a step that saw no beat takes the values at its end.
 
 A plane's scan starts 8 cycles after the step end, once no update of the
-closing step for that plane is left in the queue or being written. The
-queue's head is taken in step order: the engine keeps one open step, and a
+closing step for that plane is left in the queue ahead of an update of
+another step, or being written. The queue's head is taken in step order.
+``update_queue`` keeps the engine's open step and the closing step, and a
 slice owes a scan from the step end until its scan begins, during which it
 takes only updates of the closing step (*Interface of the defect screening
-engine*, section The log). The lane
+engine*, section The log). A scan that waited for closing updates behind
+an update of another step could wait for itself, since that update waits
+for a scan of its own plane, which with two lanes can come after this one. The lane
 asks for one layer per cycle from layer 0 to 255. The slice grants the read
 unless an update behind the pointer takes the port, clears the layer's
 ``fresh`` bit on the grant, and returns the counts and flags three cycles
