@@ -9,6 +9,7 @@ module classifier_lane #(
   input  logic                           scan_en,
 
   input  logic [PLANES_PER_LANE-1:0]     scan_start,
+  input  logic [PLANES_PER_LANE-1:0]     slice_busy,
 
   input  logic [15:0]                    layer_threshold,
   input  logic [2:0]                     cross_strings,
@@ -50,7 +51,9 @@ module classifier_lane #(
 
   assign idle = scan_active == '0;
 
-  // keep scan starts until their plane's turn
+  // keep scan starts until their plane's turn and an idle slice
+  // A slice still takes closing updates until its scan begins, and an
+  // update in flight would land after the scan had read its layer.
   always_ff @(posedge clk) begin
     if (rst) begin
       start_pending <= '0;
@@ -71,10 +74,10 @@ module classifier_lane #(
       end
     end
 
-    assign begin_scan[0] = idle & start_pending[0] & ~next_plane;
-    assign begin_scan[1] = idle & start_pending[1] & next_plane;
+    assign begin_scan[0] = idle & start_pending[0] & ~slice_busy[0] & ~next_plane;
+    assign begin_scan[1] = idle & start_pending[1] & ~slice_busy[1] & next_plane;
   end else begin : g_one_plane
-    assign begin_scan = idle & start_pending;
+    assign begin_scan = idle & start_pending & ~slice_busy;
   end
 
   // Keep a plane active until its layer 255 has come back. The next plane

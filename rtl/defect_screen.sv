@@ -319,6 +319,7 @@ module defect_screen #(
             .rst                   (rst),
             .scan_en               (scan_en),
             .scan_start            (scan_start[FIRST +: PLANES_PER_LANE]),
+            .slice_busy            (slice_busy[FIRST +: PLANES_PER_LANE]),
             .layer_threshold       (scan_layer_threshold),
             .cross_strings         (scan_cross_strings),
             .pillar_threshold      (scan_pillar_threshold),
