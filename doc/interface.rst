@@ -356,9 +356,9 @@ Sweep step scan
 ---------------
 
 An accepted step end starts a scan of all four planes. A plane's scan starts
-once 8 cycles have passed since the step end and the queue holds no update
-of the closing step for that plane ahead of an update of another step. It
-reads layers 0 to 255,
+once 8 cycles have passed since the step end, the queue holds no update of
+the closing step for that plane ahead of an update of another step, and no
+update of that plane is being written. It reads layers 0 to 255,
 one per cycle, from the count and flag macros of its plane, and clears each
 layer's ``fresh`` bit as it reads it. A layer that is not ``fresh`` reads as
 zero counts and flags. With four lanes the planes are scanned side by side.
