@@ -44,6 +44,7 @@ records below give the cause, the fix and the figures of each.
 * ``release-1.1.rst``: make signoff of the release commit from a clean clone, which passes the signoff command and every own check, and the release bars, drc draws and model comparison on its build
 * ``reset-random-3.rst``: the random-start reset check with a read of every window word, and two masks removed
 * ``route-10.rst``: corner squares in the detailed route, and corner edits by rule in place of the corner repair and the coordinate table
+* ``bench-2.rst``: bench cases for the step order, the classifier copy and AXI transfers, each failing on the RTL before its mend
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It
