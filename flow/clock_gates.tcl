@@ -49,6 +49,104 @@ proc pins_centre {pins} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Move each tree buffer that drives only leaf buffers to the centre of its
+# leaves, outside the macros and their margin, with the tree builder's dummy
+# loads beside it. The builder puts these buffers at its branch points, and
+# where a point falls on a macro column the buffer lands at the column's
+# edge, up to 130 um from its leaves (110 ps of wire at SS in run
+# route-11). Buffers within reach of that centre stay.
+proc place_branch_buffers {reach margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pad [expr {round($margin * $dbu)}]
+
+    # Merge the padded macro boxes that touch into keep-out boxes
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] \
+                [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+        }
+    }
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set count [llength $boxes]
+        for {set first 0} {$first < $count && !$merged} {incr first} {
+            for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+                lassign [lindex $boxes $first] ax1 ay1 ax2 ay2
+                lassign [lindex $boxes $second] bx1 by1 bx2 by2
+                if {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
+                    set union [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] \
+                        [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
+                    set boxes [lreplace [lreplace $boxes $second $second] $first $first $union]
+                    set merged 1
+                    break
+                }
+            }
+        }
+    }
+    set core [$block getCoreArea]
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} {
+            continue
+        }
+        set leaves {}
+        set dummies {}
+        set branch 1
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match clkbuf_leaf_* [$load getName]]} {
+                lappend leaves $iterm
+            } elseif {[string match clkload* [$load getName]]} {
+                lappend dummies $load
+            } else {
+                set branch 0
+            }
+        }
+        if {!$branch || ![llength $leaves]} {
+            continue
+        }
+
+        # Take the centre out of the keep-outs by the nearest edge
+        lassign [pins_centre $leaves] x y
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+                set exits [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                    [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+                lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
+            }
+        }
+        set x [expr {max([$core xMin], min([$core xMax], $x))}]
+        set y [expr {max([$core yMin], min([$core yMax], $y))}]
+
+        lassign [$inst getLocation] old_x old_y
+        set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+        if {$distance < $reach} {
+            continue
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        foreach dummy $dummies {
+            $dummy setLocation [expr {$x + [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $dummy setPlacementStatus PLACED
+        }
+        puts [format "clock_gates: %s moved %.1f um to %.1f %.1f, %d leaves" $name $distance \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $leaves]]
+        incr moved
+    }
+    puts "clock_gates: $moved branch buffers moved to their leaves"
+}
+
 # Clone every clock gate with more than limit registers so that each copy
 # drives one compact group of at most limit registers directly. The copies
 # share the enable, test enable and clock input of the original.

@@ -11,6 +11,9 @@ foreach port {clk axi_aclk} {
     place_below_port [$block findInst ${port}_root] $port
 }
 
+# Bring the last branch buffers to their leaves
+place_branch_buffers 20 1.0
+
 # Find the ungated leaf nets of each clock, with the place of their buffer
 set leaves {}
 foreach net [$block getNets] {
