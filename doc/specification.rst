@@ -586,6 +586,13 @@ its registers see the same depth as the free registers:
 * The tree builder moves the port buffers to the middle of their loads, which
   leaves the port's driver on a long wire and cost about 50 ps of insertion.
   They are put back below their pins once the tree is built.
+* The tree builder puts each branch buffer at a branch point of its H-tree,
+  and a point on a macro column leaves the buffer at the column's edge, up
+  to 130 um from the leaf buffers it drives. Each buffer that drives only
+  leaf buffers is moved to the centre of its leaves, outside the macros,
+  with the dummy loads of its net. On the placement of run ``route-11``
+  this took the clk skew after the clock tree stage from 140 to 76 ps at
+  SS (run ``cts-3``).
 * Each gate is then resized one step a round, for up to four rounds, until
   the mean arrival of its registers is within 10 ps of the mean arrival of
   the free registers of its clock. Its own delay is the one part of a gated
