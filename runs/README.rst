@@ -45,6 +45,7 @@ records below give the cause, the fix and the figures of each.
 * ``reset-random-3.rst``: the random-start reset check with a read of every window word, and two masks removed
 * ``route-10.rst``: corner squares in the detailed route, and corner edits by rule in place of the corner repair and the coordinate table
 * ``bench-2.rst``: bench cases for the step order, the classifier copy and AXI transfers, each failing on the RTL before its mend
+* ``route-11.rst``: make signoff of the mended RTL, stopped after the global route on a clock tree with 135 ps of skew
 * ``cts-3.rst``: the clock tree's branch buffers moved off the macro column to their leaves, which halves the clk skew of the new placement
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is

@@ -38,3 +38,4 @@ reset-random-3,f9778ba,reset check from random start states with every window wo
 route-10,b105acd,"detailed route of release-1.1 global-route database with corner squares held (10 threads, repository copy), then corner edits by rule on it and on release-1.1 repaired database",,,,0,0,,"0 router violations, 86.7 min, 30.6 GB peak, wire 421713 um; 64247 squares (M2 87, M3 18796, M4 22532, M5 22832); 8 candidate corner shapes at 2 places (226 on 74 nets on release-1.1 ECO database without squares); rule edits mend 2 places on each database; signoff --only routing passes on release-1.1 database edited by rule; ECO round with squares not run"
 bench-2,00dae1e,RTL bench coverage and mutants,,,,,,,"new runs step_order and settings_copy and AXI cases in reset_each; release-1.1 RTL fails 3 of 16 items, 6f5c704 hangs in interleaved steps, b997d44 reports a late page twice; 00dae1e passes 16 of 16, all 12 runs with LANES 4, coverage 99.5% lines 97.8% branches, mutants 30 of 30 and 20 of 20"
 cts-3,524a72d,"clock tree stage of the fixed flow on route-11 3_place.odb (repository copy, 2 threads): branch buffers moved to their leaves",+24.4,,+5.7,,,,"26 branch buffers moved 20.6 to 132.4 um; clk skew at SS 140.0 -> 76.1 ps, at FF 136.0 -> 70.6 ps, max insertion 360.2 -> 303.6 ps; worst hold after repair -78.6 -> +5.7 ps; hold buffers 16091 -> 12087; estimated parasitics"
+route-11,068372e,"make signoff NUM_CORES=12 SIGNOFF_CORES=8 SIGNOFF_RECORD=1 from a clean clone of the mended RTL; stopped in the trunk passes",-17.1,-425.4,+3.9,0,,,"clk skew 135.0 ps at SS and 349.1 ps insertion at the global route (140.0 and 360.2 after the clock tree); branch buffers of the right half at the macro column edge up to 132 um from their leaves; 79668 cells, 17711 hold buffers; estimated parasitics; no detailed route or sign-off"
