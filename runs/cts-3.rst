@@ -65,10 +65,27 @@ clk sinks are now slice registers (303.6 ps at
 ``g_slice[1].u_slice/write_flags[13]``), and the earliest stay the
 sector registers of lane 0 behind the smallest clock gates (227.6 ps).
 
+The flow's global-route stage then ran on that database (2 threads, the
+stage's own repair and landing check). Figures with parasitics estimated
+from the global route:
+
+================================ ================== ==================
+Figure                           route-11           cts-3
+================================ ================== ==================
+clk at SS, min / mean / max      214.1 / 256.9 /    220.7 / 247.0 /
+                                 349.1 ps           278.8 ps
+clk skew at SS                   135.0 ps           58.1 ps
+clk skew at FF                   --                 54.0 ps
+Worst setup (SS)                 -17.1 ps           +4.3 ps
+Worst hold (FF)                  +3.9 ps            +7.2 ps
+Cells, hold buffers              79,668, 17,711     74,379, 12,421
+================================ ================== ==================
+
+Release 1.1 had 75,263 cells and 13,399 hold buffers at its global route.
+
 Not run
 -------
 
-The skew of 76.1 ps is an estimate before routing and leaves little to the
-80 ps limit. The global route, detailed route and sign-off of this tree
-were not run in this record. ``route-11`` went on with the tree without
-the fix.
+The detailed route and sign-off of this tree were not run in this record,
+and the skew figures are estimates before routing. ``route-11`` went on
+with the tree without the fix.
