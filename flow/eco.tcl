@@ -101,6 +101,117 @@ proc named_nets {text} {
     return [lsort -unique $nets]
 }
 
+# Slew violators as a list of {pin limit slew}, read from the timer's own
+# report. A line of the report that is not understood stops the round.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set text [sta::redirect_string_end]
+    set violators {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [string match {Pin *Limit*Slew*Slack} $line]
+            || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew]} {
+            error "eco: slew report line not understood: $line"
+        }
+        lappend violators [list $pin $limit $slew]
+    }
+    if {[llength $violators] < [sta::max_slew_violation_count]} {
+        error "eco: the slew report lists [llength $violators] pins, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $violators
+}
+
+# Usable masters of the same family as a master (the same name up to its
+# drive strength, and the same threshold suffix), by width
+proc family_masters {master} {
+    set form {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$}
+    if {![regexp $form $master -> stem suffix]} {
+        return {}
+    }
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp $form $name -> other_stem other_suffix]
+                || $other_stem ne $stem || $other_suffix ne $suffix} {
+                continue
+            }
+            set usable 1
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} {
+                    set usable 0
+                }
+            }
+            if {$usable} {
+                lappend masters [list $name [$candidate getWidth]]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 1 [lsort -unique -index 0 $masters]] {lindex $entry 0}]
+}
+
+# Size up the driver of each slew violation that repair_design leaves, to
+# the smallest master of its family that brings every violating pin of the
+# net under its limit less the margin. repair_design judges the size of a
+# driver on estimates, so an unchanged long net to a port can stay over its
+# limit on the extracted parasitics. A driver that no size mends keeps its
+# largest master, and the violation is reported after the round.
+proc size_up_slew_drivers {margin} {
+    set nets [dict create]
+    foreach violator [slew_violators] {
+        lassign $violator name limit
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+        if {[llength $net] != 1} {
+            puts "eco: slew at $name: no single net found, not sized"
+            continue
+        }
+        dict lappend nets [get_full_name $net] [list $pin $limit]
+    }
+    set sized 0
+    dict for {net_name pins} $nets {
+        set drivers [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            puts "eco: net $net_name has [llength $drivers] instance drivers, not sized"
+            continue
+        }
+        set inst [get_cells -of_objects [lindex $drivers 0]]
+        set inst_name [get_full_name $inst]
+        set original [get_property $inst ref_name]
+        set family [family_masters $original]
+        set index [lsearch -exact $family $original]
+        set larger [expr {$index < 0 ? {} : [lrange $family [expr {$index + 1}] end]}]
+        if {![llength $larger]} {
+            puts "eco: $inst_name ($original) has no larger master"
+            continue
+        }
+        foreach master $larger {
+            replace_cell $inst $master
+            set worst -1e9
+            foreach entry $pins {
+                lassign $entry pin limit
+                set over [expr {[get_property $pin slew_max] - $limit * (1.0 - $margin / 100.0)}]
+                set worst [expr {max($worst, $over)}]
+            }
+            if {$worst <= 0} {
+                break
+            }
+        }
+        puts [format "eco: sized %s from %s to %s for the slew at %s (%.1f ps from the limit less %s%%)" \
+            $inst_name $original $master [join [lmap entry $pins {get_full_name [lindex $entry 0]}] {, }] \
+            [expr {-$worst}] $margin]
+        incr sized
+    }
+    return $sized
+}
+
 # Constraints and parasitics
 # Take the parasitics that the final report extracted from this database
 # with the same rules. Extraction in this session would rewrite the routed
@@ -138,6 +249,7 @@ est::set_parasitics_src placement
 # nets that pass on their extracted parasitics, and such a buffer sped up a
 # hold path from a scan input by 8 ps in run eco-1.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+size_up_slew_drivers 5
 
 # Repair setup to 10 ps and hold to 5 ps of slack. The unchanged nets carry
 # their extracted parasitics, so the margins only cover the nets that are
