@@ -47,7 +47,9 @@ records below give the cause, the fix and the figures of each.
 * ``bench-2.rst``: bench cases for the step order, the classifier copy and AXI transfers, each failing on the RTL before its mend
 * ``route-11.rst``: make signoff of the mended RTL, stopped after the global route on a clock tree with 135 ps of skew
 * ``cts-3.rst``: the clock tree's branch buffers moved off the macro column to their leaves, which halves the clk skew of the new placement
+* ``route-12.rst``: the back end of that build, which fails sign-off on one slew left by the ECO round, and the driver sizing that mends it
+* ``release-1.2.rst``: make signoff of the mended RTL from a clean clone, which passes the signoff command and every own check
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It
-was last written by ``release-1.1``.
+was last written by ``release-1.2``.
