@@ -12,8 +12,8 @@ records to the sequencer. At the last step of a block it maps the block onto
 a spare block that is common to its multi-plane partners.
 
 The engine is one flat hard block on ASAP7 at 1.0 GHz, with nine SRAM
-macros and 75,260 placed cells, 13,403 of them hold buffers (62,332
-synthesized, run ``release-1.1``). Its ports and registers are specified in
+macros and 74,382 placed cells, 12,432 of them hold buffers (62,183
+synthesized, run ``release-1.2``). Its ports and registers are specified in
 *Interface of the defect screening engine*, which states every rule that a
 testbench checks. This page explains how the block is built to meet them and
 derives its sizes and margins. Placement in the chip is covered in
@@ -83,8 +83,10 @@ rebuilt the same routed database from clean clones, and every figure came
 out equal, so the figures of ``route-4`` in this specification are also
 those of release 1.0.
 Release 1.1 (run ``release-1.1``) moves tree cells clear of the trunk
-landings and has 75,260 cells, 13,403 of them hold buffers. The breakdown of
-hold buffers below is that of ``route-4``.
+landings and has 75,260 cells, 13,403 of them hold buffers. Release 1.2
+(run ``release-1.2``), with the mended RTL and the branch buffers moved to
+their leaves, has 74,382 cells, 12,432 of them hold buffers. The breakdown
+of hold buffers below is that of ``route-4``.
 
 Ingest and the page count
 -------------------------
@@ -545,7 +547,8 @@ strip, the three plane channels and the east column. Every clock net above
 the last buffer level ahead of the flops is a trunk and stays on M6 and M7,
 and leaf nets use the signal layers. In release 1.0 (run ``route-4``), 1,441
 pieces of trunk wire lie off M6 and M7. The trunk route of the
-Manufacturability rules leaves none in release 1.1 (run ``release-1.1``). The farthest registers, at the south
+Manufacturability rules leaves none since release 1.1 (runs ``release-1.1``
+and ``release-1.2``). The farthest registers, at the south
 corners, are about 100 + 168 = 268 um of wire from the clock pin, so the
 tree is built and checked at the slow corner, where the insertion is
 largest. ``axi_aclk`` has a small tree of its own near the north edge,
@@ -840,6 +843,14 @@ limits, setup to 10 ps and hold to 5 ps, legalizes only the new and resized
 cells, and routes only the changed nets again. A second round runs when the
 first leaves a miss. In run ``route-4`` one round added 11 cells and
 resized 6, and left no slew or capacitance limit exceeded.
+
+``repair_design`` sizes a driver on estimated wire, so a long net that it
+does not change can stay over its slew limit on the extracted parasitics.
+The round therefore sizes the driver of each slew violation that
+``repair_design`` leaves to the smallest master of its family that brings
+the net 5% under the limit. In run ``route-12`` this took the BUFx2 that
+drives 144 um of wire to ``scan_out[10]`` from 323.9 ps to 216.6 ps with a
+BUFx3.
 
 The block is hardened as one flat level, with no hardened partition inside
 it. Flat timing across a hierarchy therefore does not apply, and every path
