@@ -279,7 +279,7 @@ group in ps from the clock edge at the clock pin: for inputs the setup
 before and the hold after the capturing edge, for outputs the latest and
 earliest arrival at the 10 fF of the constraints, and the model's clock
 tree paths against the earliest and latest register clock arrival. The
-figures were taken on the final layout and views of run ``release-1.1``.
+figures were taken on the final layout and views of run ``release-1.2``.
 The causes of the differences were found on the layout of run ``route-4``
 (run ``model-compare-1``).
 
@@ -287,32 +287,32 @@ The causes of the differences were found on the layout of run ``route-4``
 Ports, check                 SS      SS      SS      FF      FF      FF
                              model   block   diff.   model   block   diff.
 ===========================  ======  ======  ======  ======  ======  ======
-``fail_*`` setup             -14.2   34.2    +48.4   -50.7   -9.1    +41.6
-``fail_*`` hold              138.1   162.8   +24.7   100.1   120.1   +20.1
-``sweep_*`` setup            -63.4   -18.4   +45.0   -66.7   -27.2   +39.5
-``sweep_*`` hold             120.9   145.3   +24.4   101.9   121.2   +19.3
-``rec_ready`` setup          111.8   165.2   +53.4   36.3    80.8    +44.5
-``rec_ready`` hold           138.6   161.9   +23.3   104.6   123.5   +18.9
-``s_axi_*`` in setup         166.0   236.3   +70.3   92.9    151.3   +58.4
-``s_axi_*`` in hold          185.0   209.6   +24.6   116.9   135.8   +19.0
-``scan_in`` setup, axi_aclk  -75.6   -17.8   +57.8   -35.5   16.1    +51.6
-``scan_in`` setup, clk       -27.1   20.1    +47.2   -31.9   9.9     +41.9
-``scan_in`` hold, axi_aclk   118.1   146.1   +28.0   60.6    82.3    +21.7
-``scan_in`` hold, clk        145.4   169.6   +24.2   102.6   122.5   +19.8
-``rec_*`` out max            367.9   387.6   +19.7   226.5   238.7   +12.1
-``rec_*`` out min            321.0   289.8   -31.2   203.3   184.8   -18.6
-``page_count_*`` max         497.9   523.7   +25.8   304.0   319.8   +15.8
-``page_count_*`` min         329.7   331.9   +2.2    214.3   205.7   -8.6
-``s_axi_*`` out max          428.3   451.0   +22.6   242.4   255.0   +12.6
-``s_axi_*`` out min          351.8   324.8   -26.9   206.7   191.7   -15.0
-``scan_out`` max, axi_aclk   390.6   505.5   +114.9  254.3   338.9   +84.5
-``scan_out`` max, clk        379.5   501.9   +122.4  271.7   346.8   +75.1
-``scan_out`` min, axi_aclk   389.2   437.8   +48.5   253.7   298.1   +44.4
-``scan_out`` min, clk        319.2   294.5   -24.6   211.9   198.0   -13.9
-``clk`` tree min             167.5   159.1   -8.4    113.9   108.2   -5.7
-``clk`` tree max             247.8   260.2   +12.4   186.9   196.3   +9.3
-``axi_aclk`` tree min        226.2   214.9   -11.3   139.7   132.7   -7.0
-``axi_aclk`` tree max        241.8   253.9   +12.1   151.5   159.1   +7.6
+``fail_*`` setup             27.7    79.1    +51.4   -29.0   14.1    +43.0
+``fail_*`` hold              142.2   165.5   +23.3   101.7   120.7   +19.0
+``sweep_*`` setup            -57.3   -11.9   +45.4   -64.7   -24.9   +39.8
+``sweep_*`` hold             121.7   147.2   +25.5   103.1   123.3   +20.2
+``rec_ready`` setup          183.9   241.4   +57.4   81.8    129.1   +47.3
+``rec_ready`` hold           91.9    119.4   +27.6   87.7    109.1   +21.4
+``s_axi_*`` in setup         118.4   185.6   +67.2   63.4    120.5   +57.1
+``s_axi_*`` in hold          173.5   198.7   +25.2   112.2   131.4   +19.2
+``scan_in`` setup, axi_aclk  -48.8   10.6    +59.5   -28.0   24.3    +52.3
+``scan_in`` setup, clk       -32.3   14.9    +47.2   -33.0   8.7     +41.7
+``scan_in`` hold, axi_aclk   87.2    116.9   +29.7   52.0    74.4    +22.4
+``scan_in`` hold, clk        146.8   169.8   +23.0   103.5   122.3   +18.8
+``rec_*`` out max            378.2   398.1   +19.9   235.3   247.7   +12.4
+``rec_*`` out min            324.3   294.2   -30.0   208.4   189.9   -18.5
+``page_count_*`` max         448.6   472.4   +23.7   284.2   299.2   +15.0
+``page_count_*`` min         323.5   302.2   -21.2   208.2   195.2   -13.0
+``s_axi_*`` out max          409.1   454.4   +45.3   231.5   256.5   +24.9
+``s_axi_*`` out min          354.5   325.6   -28.9   208.3   192.2   -16.1
+``scan_out`` max, axi_aclk   382.2   477.2   +95.1   243.0   311.1   +68.1
+``scan_out`` max, clk        425.1   538.8   +113.7  286.5   351.6   +65.2
+``scan_out`` min, axi_aclk   381.2   411.7   +30.5   242.7   272.8   +30.2
+``scan_out`` min, clk        302.6   293.1   -9.5    199.0   188.7   -10.3
+``clk`` tree min             171.6   163.1   -8.6    117.0   111.1   -5.8
+``clk`` tree max             232.0   243.6   +11.6   166.6   174.9   +8.3
+``axi_aclk`` tree min        227.8   216.4   -11.4   140.8   133.8   -7.0
+``axi_aclk`` tree max        240.3   252.3   +12.0   149.3   156.7   +7.5
 ===========================  ======  ======  ======  ======  ======  ======
 
 Every difference is over 5 ps, for three causes:
@@ -323,7 +323,8 @@ Every difference is over 5 ps, for three causes:
   clock trees. Apply your own derate and uncertainty to the model.
 * The model's output tables are indexed by the whole load of the port net,
   so the wire inside the block from the output buffer to the pin is lost.
-  ``scan_out`` has up to 46 fF of such wire and arrives 75 to 122 ps later
+  ``scan_out`` has such wire (38.7 fF on ``scan_out[10]``) and arrives
+  65 to 114 ps later
   in the block than in the model. This matters only in shift mode, whose
   budget of 4 ns outside the block leaves room for it.
 * The model has one table for each output edge and no earliest arrival, so

@@ -139,10 +139,27 @@ now stand at their leaves (run ``cts-3``), and the hold repair needs 971
 fewer buffers. The hold buffer count is the global route's 12,421 and the
 ECO round's 11.
 
+Timing models
+-------------
+
+``make model-compare NUM_CORES=1`` ran on this build after ``make
+signoff`` and took 26 min. Each corner has 26 rows, and all 26 differ by
+more than 5 ps at some port, for the causes given in the integration notes.
+``doc/integration.rst`` has the new table. Examples (model, block,
+difference, ps, at SS):
+
+=========================== ========================= =========================
+Row                         release-1.1               release-1.2
+=========================== ========================= =========================
+``fail_*`` setup            -14.2, 34.2, +48.4        27.7, 79.1, +51.4
+``s_axi_*`` in setup        166.0, 236.3, +70.3       118.4, 185.6, +67.2
+``page_count_*`` max        497.9, 523.7, +25.8       448.6, 472.4, +23.7
+``scan_out`` max, clk       379.5, 501.9, +122.4      425.1, 538.8, +113.7
+``clk`` tree max            247.8, 260.2, +12.4       232.0, 243.6, +11.6
+=========================== ========================= =========================
+
 Not run
 -------
 
-``signoff run --release``, further drc draws with other seeds and ``make
-model-compare`` did not run on this build before these records were
-written. The timing model table of the integration notes is therefore still
-release 1.1's.
+``signoff run --release`` and drc draws with other seeds did not run on
+this build.
