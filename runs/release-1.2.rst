@@ -143,7 +143,7 @@ Timing models
 -------------
 
 ``make model-compare NUM_CORES=1`` ran on this build after ``make
-signoff`` and took 26 min. Each corner has 26 rows, and all 26 differ by
+signoff`` and took about 16 min. Each corner has 26 rows, and all 26 differ by
 more than 5 ps at some port, for the causes given in the integration notes.
 ``doc/integration.rst`` has the new table. Examples (model, block,
 difference, ps, at SS):
