@@ -59,6 +59,7 @@ module log_slice #(
     logic         head_ours;
     logic         head_behind;
     logic         head_in_closing;
+    logic         head_in_open;
     logic         head_closing;
     logic         head_open;
     logic         scan_owed;
@@ -96,15 +97,18 @@ module log_slice #(
     // takes nothing new, because the closing step is loaded in it. A closing
     // update that comes after the scan, which only steps whose pages
     // interleave can give, is taken as well, so that it never holds the queue
-    // for a whole step.
+    // for a whole step. Behind the scan pointer only an update that the
+    // plane's next scan must report is written: one of the open or closing
+    // step, or any while no step is open. A later step waits for that scan.
     assign update_busy = update_read || update_wait || update_merge || update_write;
     assign head_ours = head_valid && head_plane == 2'(PLANE) && !update_busy;
-    assign head_behind = scan_active && {1'b0, head_layer} < scan_pointer;
     assign head_in_closing = (ending_valid && head_step == ending_step)
         || (closing_valid && head_step == closing_step);
+    assign head_in_open = !open_valid || head_step == open_step;
+    assign head_behind = scan_active && {1'b0, head_layer} < scan_pointer
+        && (head_in_open || head_in_closing);
     assign head_closing = !scan_active && head_in_closing;
-    assign head_open = !scan_owed && !scan_active && !step_closing
-        && (!open_valid || head_step == open_step);
+    assign head_open = !scan_owed && !scan_active && !step_closing && head_in_open;
     assign take_head = head_ours && (head_behind || head_closing || head_open);
     assign open_take = take_head && !head_in_closing;
     assign head_fresh = layer_fresh[head_layer];
