@@ -28,9 +28,10 @@ First reading
        meanwhile, so a two-entry update queue lost 6 or 7 of them.
      - High
      - Pages are at least 128 beats (``SECTOR_BEATS`` 4 to 16). Updates
-       behind the scan pointer are written at once. Updates ahead of it wait
-       in one shared queue of 8 entries, which holds the worst case of 3
-       (5 with two lanes). Overflows are counted.
+       behind the scan pointer that the plane's next scan reports are
+       written at once. Updates ahead of it wait in one shared queue of 8
+       entries, which holds the worst case of 3 (5 with two lanes).
+       Overflows are counted.
      - ``test=update_queue``: back-to-back shortest pages to one plane across a step
        end. ``UPDATE_OVERFLOWS`` stays zero.
    * - R2

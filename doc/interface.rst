@@ -343,11 +343,11 @@ update that a plane takes after the step end, other than an update of the
 closing step. An accepted step end closes the open step, and the closing step
 is then the step given by ``sweep_step`` or the open step as it stood at the
 step end. Until its scan of that step end has started, a plane takes only
-updates of the closing step, whether or not it had a page of that step. Once
-its scan has ended, a plane takes updates of the open step or the closing
-step, or any update while no step is open. Any other update waits at the
-head of the queue until its plane's next scan has passed its layer, and the
-updates behind it wait too. Data of two steps is therefore never added
+updates of the closing step, whether or not it had a page of that step.
+During its scan (behind the pointer) and once the scan has ended, a plane
+takes updates of the open step or the closing step, or any update while no
+step is open. Any other update waits at the head of the queue until its
+plane's next scan has passed its layer, and the updates behind it wait too. Data of two steps is therefore never added
 together, as long as every page of a step ends before the first page of the
 next step. A page that ends after a page of the next step, which only a late
 step end allows, can be scanned with the next step.
@@ -365,12 +365,14 @@ zero counts and flags. With four lanes the planes are scanned side by side.
 With two lanes, lane 0 scans plane 0 and then plane 1, and lane 1 scans plane
 2 and then plane 3.
 
-During a scan, an update to a layer behind the scan pointer (already read) is
+During a scan, an update of the open or closing step, or any update while
+no step is open, to a layer behind the scan pointer (already read) is
 written at once and the scan pauses for its port cycles: one for a word that
 is not fresh (written without a read), two for a fresh word (read, then
-written three cycles later). An update to the layer
-under the pointer or ahead of it waits at the head of the queue until the
-pointer has passed it. Window reads of a plane wait until its scan has ended.
+written three cycles later). Such an update to the layer under the pointer
+or ahead of it waits at the head of the queue until the pointer has passed
+it. An update of any other step waits for the plane's next scan, as Step
+order describes. Window reads of a plane wait until its scan has ended.
 The macro port of a plane is therefore shared in this order: the update
 behind the pointer, the scan, other updates, and last the window reads.
 
@@ -500,11 +502,14 @@ Case                                     Outcome
 Scan, update and window read on one      Update behind the pointer first, then
 plane's macros in one cycle              the scan, then other updates, then
                                          the window read
-Update behind the scan pointer           Written at once, the scan pauses for
-                                         its one or two port cycles
+Update of the open or closing step, or   Written at once, the scan pauses for
+while no step is open, behind the scan   its one or two port cycles
+pointer
 Update at or ahead of the scan pointer   Waits until the pointer has passed
 Update of a step other than the closing  Waits until the plane's next scan has
 one, before its plane's scan has started passed its layer
+Update of any other step during a scan   Waits until the plane's next scan has
+                                         passed its layer
 Two solver requests on one free index    The first takes it, the second takes
                                          the next common free index
 Scan request and AXI request in one      The scan request is queued first

@@ -201,7 +201,9 @@ another step, or being written. The queue's head is taken in step order.
 ``update_queue`` keeps the engine's open step and the closing step, and a
 slice owes a scan from the step end until its scan begins, during which it
 takes only updates of the closing step (*Interface of the defect screening
-engine*, section The log). A scan that waited for closing updates behind
+engine*, section The log). During its scan a slice takes an update behind
+the pointer only if its next scan must report it, that is an update of the
+open or closing step, or any update while no step is open. A scan that waited for closing updates behind
 an update of another step could wait for itself, since that update waits
 for a scan of its own plane, which with two lanes can come after this one. The lane
 asks for one layer per cycle from layer 0 to 255. The slice grants the read
