@@ -57,8 +57,7 @@ What a reset of one domain alone does:
   core when the core reset starts is answered with SLVERR. Status registers read their reset values.
 * ``axi_aresetn`` alone returns the AXI slave to idle and the configuration
   registers to their reset values. Every AXI ready and valid output is low
-  from the edge at which the slave's logic enters reset until it leaves
-  reset. A core access that is still outstanding is withdrawn, and
+  while the slave's registers hold their reset values. A core access that is still outstanding is withdrawn, and
   the core drops it, whether it was waiting for a macro port or had already
   read its data. After the reset ends, ``s_axi_awready`` and ``s_axi_arready``
   stay low until the core reports that no withdrawn access is left in it, so
