@@ -49,6 +49,7 @@ records below give the cause, the fix and the figures of each.
 * ``cts-3.rst``: the clock tree's branch buffers moved off the macro column to their leaves, which halves the clk skew of the new placement
 * ``route-12.rst``: the back end of that build, which fails sign-off on one slew left by the ECO round, and the driver sizing that mends it
 * ``release-1.2.rst``: make signoff of the mended RTL from a clean clone, which passes the signoff command and every own check
+* ``bench-3.rst``: a bench case for a page of the step after next during a scan, failing on release 1.2's RTL
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It

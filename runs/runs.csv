@@ -41,3 +41,4 @@ cts-3,524a72d,"clock tree stage of the fixed flow on route-11 3_place.odb (repos
 route-11,068372e,"make signoff NUM_CORES=12 SIGNOFF_CORES=8 SIGNOFF_RECORD=1 from a clean clone of the mended RTL; stopped in the trunk passes",-17.1,-425.4,+3.9,0,,,"clk skew 135.0 ps at SS and 349.1 ps insertion at the global route (140.0 and 360.2 after the clock tree); branch buffers of the right half at the macro column edge up to 132 um from their leaves; 79668 cells, 17711 hold buffers; estimated parasitics; no detailed route or sign-off"
 route-12,790344a,"back end of the cts-3 build (repository copy, make signoff NUM_CORES=12): trunk passes, detailed route, ECO, corner edits, views, signoff",+11.3,0,+5.2,0,0,10939,"SIGNOFF FAIL on electrical alone: scan_out_driver_10 (BUFx2, 144 um to scan_out[10]) 323.9 ps against 320 after two ECO rounds, since repair_design sizes drivers on estimated wire; fixed by 9f7052b (driver sized to BUFx3, 216.6 ps); every other check and own check passed, clk skew 50.4 ps at SS"
 release-1.2,9f7052b,"make signoff NUM_CORES=12 SIGNOFF_CORES=8 SIGNOFF_RECORD=1 from a clean clone (made at 790344a, fast-forwarded to 9f7052b during placement; 9f7052b changes flow/eco.tcl alone)",+11.29,0,+5.19,0,0,10939,"SIGNOFF PASS 28 checks and every own check; 5 h 14 min; shift +5527.5 ps; clk 259.4 ps insertion 50.4 ps skew at SS, 182.2 / 44.2 ps at FF; 74382 cells, 12432 hold buffers; IR 1.70% (estimate); 0 trunk pieces off M6/M7; 1 corner place mended by rule; ECO 12 added 2 resized"
+bench-3,43cff13,RTL bench coverage and mutants,,,,,,,"step_order: a page of the step after next during a scan, four cases; release-1.2 RTL (a7628bb) fails step_order at LANES 2 and 4 (Layer plane 0 step 36 layers 5-5 not expected, state 01); e424e8d RTL passes 16 of 16, all 12 runs with LANES 4, coverage 99.5% lines 97.8% branches, mutants 30 of 30 and 20 of 20"
