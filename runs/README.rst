@@ -50,7 +50,8 @@ records below give the cause, the fix and the figures of each.
 * ``route-12.rst``: the back end of that build, which fails sign-off on one slew left by the ECO round, and the driver sizing that mends it
 * ``release-1.2.rst``: make signoff of the mended RTL from a clean clone, which passes the signoff command and every own check
 * ``bench-3.rst``: a bench case for a page of the step after next during a scan, failing on release 1.2's RTL
+* ``release-1.3.rst``: make signoff of the step-order mend from a clean clone, which passes the signoff command and every own check
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It
-was last written by ``release-1.2``.
+was last written by ``release-1.3``.
