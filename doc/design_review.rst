@@ -123,9 +123,9 @@ First reading
      - About 2,500 hold buffers are counted in the cells and channel widths.
        An early macro tap of up to 40 ps is the alternative, chosen from
        placed figures within the 80 ps skew limit.
-     - Runs ``cts-2``, ``release-1.1`` and ``release-1.2``: hold at FF
-       after the tree and after routing (+5.193 ps at FF in
-       ``release-1.2``), with 12,432 hold buffers, most of them on scan links (see the specification, Hold
+     - Runs ``cts-2``, ``release-1.1``, ``release-1.2`` and ``release-1.3``:
+       hold at FF after the tree and after routing (+5.019 ps at FF in
+       ``release-1.3``), with 12,992 hold buffers, most of them on scan links (see the specification, Hold
        buffers).
 
 Second reading

@@ -32,7 +32,7 @@ block's registers equals that at the registers of the compare unit and the
 sequencer, because every port budget below counts from that mean arrival.
 The table gives the clock arrival at the block's registers and macros,
 measured from each clock pin on the extracted parasitics of the final layout
-by the project's clock check (run ``release-1.2``). The ``clk`` figures cover
+by the project's clock check (run ``release-1.3``). The ``clk`` figures cover
 13,798 registers and 10 macro clock pins, and the ``axi_aclk`` figures 150
 registers. Functional and shift mode give the same figures. Balance your
 tree to the mean.
@@ -40,10 +40,10 @@ tree to the mean.
 ============ ====== ====== ======= ====== =======
 Clock        Corner Min ps Mean ps Max ps Skew ps
 ============ ====== ====== ======= ====== =======
-``clk``      SS     209.0  233.4   259.4  50.4
-``clk``      FF     138.0  158.1   182.2  44.2
-``axi_aclk`` SS     253.7  255.6   258.9  5.2
-``axi_aclk`` FF     155.2  157.0   159.8  4.6
+``clk``      SS     205.3  233.4   258.8  53.5
+``clk``      FF     133.8  158.7   182.5  48.7
+``axi_aclk`` SS     251.9  254.1   257.4  5.4
+``axi_aclk`` FF     154.2  156.4   159.5  5.3
 ============ ====== ====== ======= ====== =======
 
 The limits inside the block are 350 ps of insertion delay and 80 ps of skew
@@ -162,7 +162,7 @@ edges and the ``VDD`` and ``VSS`` straps on M9.
 
 ``make lef-tracks`` reads the abstract back and counts the reserved tracks
 that no M7 obstruction comes within half an opening of. The abstract with
-the openings, written from the final layout of run ``release-1.2``, leaves
+the openings, written from the final layout of run ``release-1.3``, leaves
 794 of 794 tracks free. ``make lef-whole-m7`` runs the same count on a copy of
 the abstract with M7 obstructed whole, and it fails as it must (0 of 794).
 Use the views of run ``release-1.1`` or later. The views of ``route-4`` hold
@@ -181,9 +181,9 @@ core. Connect your grid to them along their length.
 The block holds its static IR drop to 2% of the supply, measured from its M9
 pins, with the macro powers of the specification (3 mW for each 256x64
 macro, 5 mW for each 256x128 and 2.5 mW for the register file). On the
-final layout of run ``release-1.2`` the worst drop at 0.7 V is 1.6999%
-(11.9 mV) on ``VDD`` and 1.5804% (11.1 mV) on ``VSS``, both at the register
-file ``u_solver/table_memory/memory``, and the block draws 83.02 mW on the
+final layout of run ``release-1.3`` the worst drop at 0.7 V is 1.699%
+(11.9 mV) on ``VDD`` and 1.5793% (11.1 mV) on ``VSS``, both at the register
+file ``u_solver/table_memory/memory``, and the block draws 83.07 mW on the
 testbench's workload at TT. All of these are estimates, because the macro
 views are abstract SRAM models. The drop in your grid above the M9 pins is
 your own budget.
@@ -217,11 +217,11 @@ routed and powered against it.
 
 The sign-off configuration lists the three cells as macros, and the block's
 DRC and LVS took them as black boxes, represented by their LEF pins (run
-``release-1.2``). DRC ran the kit's rule deck on 72 of the die's 357
-windows and found no violation, leaving out 52,917 markers of 15 rules that
+``release-1.3``). DRC ran the kit's rule deck on 72 of the die's 357
+windows and found no violation, leaving out 53,336 markers of 15 rules that
 the kit's stock blocks break as well. On release 1.1's layout two more
-samples of 72 windows, drawn with other seeds, found no violation either;
-no further sample was drawn on release 1.2's layout. LVS
+samples of 72 windows, drawn with other seeds, found no violation either.
+No further sample was drawn on the layouts of release 1.2 and 1.3. LVS
 traced the metal and vias of the GDS to the cells' pins and found no short
 and no open, but extracted no device, because the kit has no LVS deck. Run both again on the
 chip with the real macros in place.
@@ -265,7 +265,7 @@ Pin order                Pins of each edge in order, with layer and     ``defect
                          place
 ======================== ============================================== ==================
 
-The hand-off views are those of run ``release-1.2``, release 1.2 of the
+The hand-off views are those of run ``release-1.3``, release 1.3 of the
 block, which is signed off. The runs table says which figures the views of
 each run rest on.
 
@@ -353,7 +353,7 @@ to keep:
 * Wait for the step summary records of all four planes before you end the
   next step. A step end that comes earlier is ignored and counted in
   ``STEP_OVERRUNS``. With the block's two classifier lanes the scans end
-  533 cycles after the step end (run ``release-1.2``), and the summaries follow
+  533 cycles after the step end (run ``release-1.3``), and the summaries follow
   after the time the records spend in the link.
 * Mark the last step of a block with ``sweep_last`` and give the block in
   ``sweep_block`` with it.

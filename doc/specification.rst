@@ -12,8 +12,8 @@ records to the sequencer. At the last step of a block it maps the block onto
 a spare block that is common to its multi-plane partners.
 
 The engine is one flat hard block on ASAP7 at 1.0 GHz, with nine SRAM
-macros and 74,382 placed cells, 12,432 of them hold buffers (62,183
-synthesized, run ``release-1.2``). Its ports and registers are specified in
+macros and 74,557 placed cells, 12,992 of them hold buffers (61,842
+synthesized, run ``release-1.3``). Its ports and registers are specified in
 *Interface of the defect screening engine*, which states every rule that a
 testbench checks. This page explains how the block is built to meet them and
 derives its sizes and margins. Placement in the chip is covered in
@@ -85,7 +85,9 @@ those of release 1.0.
 Release 1.1 (run ``release-1.1``) moves tree cells clear of the trunk
 landings and has 75,260 cells, 13,403 of them hold buffers. Release 1.2
 (run ``release-1.2``), with the mended RTL and the branch buffers moved to
-their leaves, has 74,382 cells, 12,432 of them hold buffers. The breakdown
+their leaves, has 74,382 cells, 12,432 of them hold buffers, and release 1.3
+(run ``release-1.3``), with the step order mended again, has 74,557 cells,
+12,992 of them hold buffers. The breakdown
 of hold buffers below is that of ``route-4``.
 
 Ingest and the page count
@@ -549,8 +551,8 @@ strip, the three plane channels and the east column. Every clock net above
 the last buffer level ahead of the flops is a trunk and stays on M6 and M7,
 and leaf nets use the signal layers. In release 1.0 (run ``route-4``), 1,441
 pieces of trunk wire lie off M6 and M7. The trunk route of the
-Manufacturability rules leaves none since release 1.1 (runs ``release-1.1``
-and ``release-1.2``). The farthest registers, at the south
+Manufacturability rules leaves none since release 1.1 (runs
+``release-1.1``, ``release-1.2`` and ``release-1.3``). The farthest registers, at the south
 corners, are about 100 + 168 = 268 um of wire from the clock pin, so the
 tree is built and checked at the slow corner, where the insertion is
 largest. ``axi_aclk`` has a small tree of its own near the north edge,
