@@ -41,12 +41,10 @@ Results
 ============================ ==============================================
 RTL and bench                Result
 ============================ ==============================================
-a7628bb (release 1.2), with  bench 15 of 16; ``step_order``: ``ERROR cycle
-the bench of 43cff13         22899: record not expected: Layer plane 0 step
-(signoff run --only          36 string 0 layers 5-5``, ``read of 8014 (layer
-design,bench)                state) gave 00000001, expected 00000003``,
-                             ``solver record not expected: Remap block 3328
-                             planes 1111 index 0``
+a7628bb (release 1.2), with  bench 15 of 16; ``step_order`` fails with
+the bench of 43cff13         the lines below
+(signoff run --only
+design,bench)
 a7628bb, ``LANES`` = 4       ``step_order`` fails with the same messages
 (local Verilator build)
 43cff13 (signoff run --only  lock, design, bench 16 of 16, coverage 99.5%
@@ -55,6 +53,13 @@ mutants)                     30 and 20 of 20
 43cff13, ``LANES`` = 4       all 12 runs pass; ``step_order`` passes with
 (local Verilator build)      seeds 1 to 4 at both lane counts
 ============================ ==============================================
+
+The first errors of ``step_order`` on release 1.2's RTL::
+
+    ERROR cycle 22899: record not expected:    Layer plane 0 step 36 string 0 layers 5-5 (next expected the summary)
+    ERROR cycle 23414: solver record not expected: Remap block 3328 planes 1111 index 0 (next expected none)
+    ERROR cycle 23427: read of 2028 (log counts) gave 00000168, expected 000000d2
+    ERROR cycle 23511: read of 8014 (layer state) gave 00000001, expected 00000003
 
 Release 1.2's bench stops at 8 errors in the first case (plane 0, N+1 page
 to the same word). Run one at a time in a scratch copy of the bench, each
