@@ -279,7 +279,7 @@ group in ps from the clock edge at the clock pin: for inputs the setup
 before and the hold after the capturing edge, for outputs the latest and
 earliest arrival at the 10 fF of the constraints, and the model's clock
 tree paths against the earliest and latest register clock arrival. The
-figures were taken on the final layout and views of run ``release-1.2``.
+figures were taken on the final layout and views of run ``release-1.3``.
 The causes of the differences were found on the layout of run ``route-4``
 (run ``model-compare-1``).
 
@@ -287,32 +287,32 @@ The causes of the differences were found on the layout of run ``route-4``
 Ports, check                 SS      SS      SS      FF      FF      FF
                              model   block   diff.   model   block   diff.
 ===========================  ======  ======  ======  ======  ======  ======
-``fail_*`` setup             27.7    79.1    +51.4   -29.0   14.1    +43.0
-``fail_*`` hold              142.2   165.5   +23.3   101.7   120.7   +19.0
-``sweep_*`` setup            -57.3   -11.9   +45.4   -64.7   -24.9   +39.8
-``sweep_*`` hold             121.7   147.2   +25.5   103.1   123.3   +20.2
-``rec_ready`` setup          183.9   241.4   +57.4   81.8    129.1   +47.3
-``rec_ready`` hold           91.9    119.4   +27.6   87.7    109.1   +21.4
-``s_axi_*`` in setup         118.4   185.6   +67.2   63.4    120.5   +57.1
-``s_axi_*`` in hold          173.5   198.7   +25.2   112.2   131.4   +19.2
-``scan_in`` setup, axi_aclk  -48.8   10.6    +59.5   -28.0   24.3    +52.3
-``scan_in`` setup, clk       -32.3   14.9    +47.2   -33.0   8.7     +41.7
-``scan_in`` hold, axi_aclk   87.2    116.9   +29.7   52.0    74.4    +22.4
-``scan_in`` hold, clk        146.8   169.8   +23.0   103.5   122.3   +18.8
-``rec_*`` out max            378.2   398.1   +19.9   235.3   247.7   +12.4
-``rec_*`` out min            324.3   294.2   -30.0   208.4   189.9   -18.5
-``page_count_*`` max         448.6   472.4   +23.7   284.2   299.2   +15.0
-``page_count_*`` min         323.5   302.2   -21.2   208.2   195.2   -13.0
-``s_axi_*`` out max          409.1   454.4   +45.3   231.5   256.5   +24.9
-``s_axi_*`` out min          354.5   325.6   -28.9   208.3   192.2   -16.1
-``scan_out`` max, axi_aclk   382.2   477.2   +95.1   243.0   311.1   +68.1
-``scan_out`` max, clk        425.1   538.8   +113.7  286.5   351.6   +65.2
-``scan_out`` min, axi_aclk   381.2   411.7   +30.5   242.7   272.8   +30.2
-``scan_out`` min, clk        302.6   293.1   -9.5    199.0   188.7   -10.3
-``clk`` tree min             171.6   163.1   -8.6    117.0   111.1   -5.8
-``clk`` tree max             232.0   243.6   +11.6   166.6   174.9   +8.3
-``axi_aclk`` tree min        227.8   216.4   -11.4   140.8   133.8   -7.0
-``axi_aclk`` tree max        240.3   252.3   +12.0   149.3   156.7   +7.5
+``fail_*`` setup             4.5     55.1    +50.6   -40.9   1.8     +42.7
+``fail_*`` hold              129.2   153.0   +23.8   98.9    118.0   +19.1
+``sweep_*`` setup            -50.9   -4.5    +46.3   -63.6   -23.4   +40.3
+``sweep_*`` hold             110.5   136.2   +25.8   100.4   120.6   +20.2
+``rec_ready`` setup          175.0   231.5   +56.5   78.2    125.0   +46.7
+``rec_ready`` hold           104.1   130.3   +26.2   93.5    114.2   +20.7
+``s_axi_*`` in setup         131.1   199.1   +68.0   65.9    122.9   +57.0
+``s_axi_*`` in hold          170.8   195.9   +25.1   111.8   130.9   +19.1
+``scan_in`` setup, axi_aclk  -55.7   3.2     +58.9   -32.5   19.3    +51.9
+``scan_in`` setup, clk       -18.5   29.4    +48.0   -22.0   20.2    +42.2
+``scan_in`` hold, axi_aclk   92.9    122.0   +29.1   56.4    78.3    +22.0
+``scan_in`` hold, clk        135.7   158.4   +22.8   100.8   122.3   +21.6
+``rec_*`` out max            368.9   388.6   +19.7   229.7   242.5   +12.7
+``rec_*`` out min            319.6   290.5   -29.1   204.8   186.8   -18.0
+``page_count_*`` max         440.8   464.6   +23.8   279.1   294.1   +15.1
+``page_count_*`` min         330.1   300.9   -29.2   214.5   196.2   -18.3
+``s_axi_*`` out max          400.0   431.3   +31.3   227.6   246.1   +18.5
+``s_axi_*`` out min          352.6   323.6   -29.0   207.2   191.4   -15.9
+``scan_out`` max, axi_aclk   406.1   502.9   +96.8   255.7   322.1   +66.3
+``scan_out`` max, clk        414.6   518.9   +104.3  298.0   364.4   +66.4
+``scan_out`` min, axi_aclk   405.8   432.5   +26.7   255.3   282.8   +27.5
+``scan_out`` min, clk        303.2   287.6   -15.5   197.7   185.4   -12.3
+``clk`` tree min             169.2   160.8   -8.5    113.8   108.1   -5.7
+``clk`` tree max             231.4   243.0   +11.6   166.6   174.9   +8.3
+``axi_aclk`` tree min        226.4   215.1   -11.3   140.1   133.1   -7.0
+``axi_aclk`` tree max        239.1   251.0   +12.0   149.2   156.6   +7.5
 ===========================  ======  ======  ======  ======  ======  ======
 
 Every difference is over 5 ps, for three causes:
@@ -323,8 +323,8 @@ Every difference is over 5 ps, for three causes:
   clock trees. Apply your own derate and uncertainty to the model.
 * The model's output tables are indexed by the whole load of the port net,
   so the wire inside the block from the output buffer to the pin is lost.
-  ``scan_out`` has such wire (38.7 fF on ``scan_out[10]``) and arrives
-  65 to 114 ps later
+  ``scan_out`` has such wire (38.4 fF on ``scan_out[10]``) and arrives
+  66 to 104 ps later
   in the block than in the model. This matters only in shift mode, whose
   budget of 4 ns outside the block leaves room for it.
 * The model has one table for each output edge and no earliest arrival, so

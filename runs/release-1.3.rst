@@ -136,10 +136,17 @@ placement came out differently, and the hold repair placed 560 more
 buffers. The hold buffer count is the global route's 12,983 and the ECO
 round's 9.
 
+Timing models
+-------------
+
+``make model-compare NUM_CORES=1`` ran on this build after ``make
+signoff`` and took 14 min. Each corner has 26 rows, and all 26 differ by
+more than 5 ps at some port, for the causes given in the integration notes,
+which carry the new table. The differences run from -29.2 to +104.3 ps at
+SS (``scan_out`` max, clk) and from -18.3 to +66.4 ps at FF.
+
 Not run
 -------
 
-``signoff run --release``, drc draws with other seeds and ``make
-model-compare`` were not run on this build. The hand-off timing models
-were written by ``make views`` in this run, and the comparison table of the
-integration notes is that of release 1.2's build.
+``signoff run --release`` and drc draws with other seeds were not run on
+this build.
