@@ -24,7 +24,7 @@ ECO_VARIANT ?= eco
 ORFS_ECO = $(MAKE) --no-print-directory $(ORFS_ARGS) FLOW_VARIANT=$(ECO_VARIANT)
 FINAL = $(WORK_HOME)/results/asap7/defect_screen/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt trunks finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage trunk-closeup trunk-closeup-cut scan-flush scan-break rule-check rule-damage clock-check bench early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
+.PHONY: synth floorplan place ci-place floorplan-check ci-flow chain-break report-place cts grt trunks finish eco views signoff lef-tracks lef-whole-m7 trunk-alone trunk-windows trunk-landing landing-blocked trunk-passes trunk-passes-damage trunk-closeup trunk-closeup-cut scan-flush scan-break rule-check rule-damage clock-check bench bench-lanes4 early picture reset-xcheck reset-random own-checks ci ci-layout model-compare clean
 
 synth:
 	$(ORFS) synth
@@ -142,6 +142,15 @@ SIGNOFF_CORES ?= 4
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# The bench on a copy of the RTL with four lanes, one plane to a lane, which
+# the design as built (two lanes) never elaborates
+LANES4_DIR = build/lanes4
+
+bench-lanes4:
+	python3 scripts/lanes_variant.py --lanes 4 --out $(LANES4_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D design_json=$(LANES4_DIR)/design.json --only design,bench,coverage \
+		-j $(SIGNOFF_CORES) --out build/signoff/bench-lanes4
 
 # Constraints and taps on the placed database
 early:
@@ -269,11 +278,11 @@ own-checks: reset-xcheck
 	ODB_FILE=$(PLACED_ODB) openroad -exit -no_splash scripts/slvt_share.tcl
 	ODB_FILE=$(PLACED_ODB) openroad -exit -no_splash scripts/utilization.tcl
 
-# Continuous integration: the reset check and the RTL checks run beside the
-# flow through global placement, and the floorplan check and the early
-# sign-off run then read its database side by side
+# Continuous integration: the reset check, the RTL checks and the four-lane
+# bench run beside the flow through global placement, and the floorplan
+# check and the early sign-off run then read its database side by side
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target reset-xcheck bench ci-layout
+	$(MAKE) --no-print-directory -j 4 --output-sync=target reset-xcheck bench bench-lanes4 ci-layout
 
 ci-layout: ci-place
 	$(MAKE) --no-print-directory -j 2 --output-sync=target floorplan-check early

@@ -1,10 +1,15 @@
 include = "signoff/defect_screen.limits.toml"
-design = "design.json"
+design = "$design_json"
 patience = 3
 
 # clk and axi_aclk come from one source, edge-aligned at 2:1, and are
 # timed together
 related_clocks = [["clk", "axi_aclk"]]
+
+# The bench also runs on a copy of the RTL with four lanes, whose own
+# design.json is given with -D design_json=...
+[vars]
+design_json = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/defect_screen/base/1_2_yosys.v"
@@ -54,6 +59,13 @@ reason = "both resets are asynchronous at their pins and pass a two-flop synchro
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "the two low byte address bits are ignored, because every register is one 32-bit word"
+
+# A fault in logic that only the four-lane build elaborates, which the bench
+# of that build must catch
+[[fault]]
+patch = "tests/faults/begin_scan_one_plane.patch"
+command = "make bench-lanes4"
+says = "record with no scan running"
 
 # The trunks are routed alone on the global-route database and held through
 # the detailed route and the ECO round, so placement and clock tree must
