@@ -1051,5 +1051,16 @@ Figure                   Meaning                             Goal
                                                              ``route-4``)
 ======================== =================================== ==================
 
+The design is built with two lanes, so the logic of a lane with one plane
+is not elaborated in the signoff command's bench, coverage or mutants. You
+run that logic with ``make bench-lanes4``, which copies the RTL with
+``LANES`` = 4 (``scripts/lanes_variant.py``) and runs the design check, the
+testbench and coverage on the copy. CI runs it beside the other RTL checks.
+On the copy the scan takes 273 cycles and the runs reach 99.45% of lines
+and 97.80% of branches (run ``bench-4``). A fault in the one-plane scan
+start is listed under ``[[fault]]`` in the sign-off configuration, and the
+four-lane testbench must fail on it. Mutants are drawn from the two-lane
+build only.
+
 The bench run or flow run that covers each fault found in the review of this
 plan is listed in *Design review of the plan*.

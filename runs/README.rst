@@ -51,6 +51,7 @@ records below give the cause, the fix and the figures of each.
 * ``release-1.2.rst``: make signoff of the mended RTL from a clean clone, which passes the signoff command and every own check
 * ``bench-3.rst``: a bench case for a page of the step after next during a scan, failing on release 1.2's RTL
 * ``release-1.3.rst``: make signoff of the step-order mend from a clean clone, which passes the signoff command and every own check
+* ``bench-4.rst``: the bench, design check and coverage on a four-lane copy of the RTL in CI, and a planted fault in the one-plane scan start that only this build shows
 
 ``signoff.csv`` holds the main figures of a full sign-off run. It is
 written by ``signoff run --record`` and committed as it was generated. It

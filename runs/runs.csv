@@ -43,3 +43,4 @@ route-12,790344a,"back end of the cts-3 build (repository copy, make signoff NUM
 release-1.2,9f7052b,"make signoff NUM_CORES=12 SIGNOFF_CORES=8 SIGNOFF_RECORD=1 from a clean clone (made at 790344a, fast-forwarded to 9f7052b during placement; 9f7052b changes flow/eco.tcl alone)",+11.29,0,+5.19,0,0,10939,"SIGNOFF PASS 28 checks and every own check; 5 h 14 min; shift +5527.5 ps; clk 259.4 ps insertion 50.4 ps skew at SS, 182.2 / 44.2 ps at FF; 74382 cells, 12432 hold buffers; IR 1.70% (estimate); 0 trunk pieces off M6/M7; 1 corner place mended by rule; ECO 12 added 2 resized"
 bench-3,43cff13,RTL bench coverage and mutants,,,,,,,"step_order: a page of the step after next during a scan, four cases; release-1.2 RTL (a7628bb) fails step_order at LANES 2 and 4 (Layer plane 0 step 36 layers 5-5 not expected, state 01); e424e8d RTL passes 16 of 16, all 12 runs with LANES 4, coverage 99.5% lines 97.8% branches, mutants 30 of 30 and 20 of 20"
 release-1.3,43cff13,"make signoff NUM_CORES=12 SIGNOFF_CORES=8 SIGNOFF_RECORD=1 from a clean clone (made at e424e8d, fast-forwarded to 43cff13 during the clock tree; the commits between change tb/ and doc/ alone)",+10.79,0,+5.02,0,0,10973,"SIGNOFF PASS 28 checks and every own check; 5 h 14 min; shift +5517.9 ps; clk 258.8 ps insertion 53.5 ps skew at SS, 182.5 / 48.7 ps at FF; 74557 cells, 12992 hold buffers; IR 1.70% (estimate); 0 trunk pieces off M6/M7; 0 corner places; ECO 9 added 3 resized"
+bench-4,1cb4086,RTL bench and coverage (LANES 4 copy) and fault check,,,,,,,"make bench-lanes4: design 14 of 14, bench 16 of 16, coverage 99.45% lines 97.80% branches, scan 273 cycles; fault begin_scan_one_plane passes the two-lane bench (16 of 16) and fails 0 of 12 four-lane runs; signoff --only faults 1 of 1"
